@@ -27,7 +27,7 @@ LOGS = $(BUILD)/logs
 RUN = mkdir -p $(LOGS) $(BUILD)/reports && /usr/bin/time -f "$@: %e s, %M kB peak" timeout $(TIME_LIMIT) env
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all view synth floorplan pdn ir place stitch ci-place check-floorplan image scan-shift reset-xcheck latency power-sources ci FORCE
+.PHONY: all view synth floorplan pdn ir place stitch ci-place check-floorplan image scan-shift reset-xcheck latency power-sources ci signoff FORCE
 all: place
 
 # Content stamps
@@ -149,5 +149,10 @@ power-sources: $(BUILD)/6_final.odb
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/ci.sh
 
+# Rebuild to GDS, then run the sign-off command and the own checks
+signoff:
+	BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/signoff.sh
+
 FORCE:
 include flow/backend.mk
+include flow/handoff.mk

@@ -77,3 +77,30 @@ Test
 ----
 
 The block has full scan with eight chains, entered on ``scan_in[7:0]`` and left on ``scan_out[7:0]`` with ``scan_en`` high at 100 MHz on both clock ports. Chain 7 holds the ``reg_clk`` registers and chains 0 to 6 the ``core_clk`` registers. The flip-flops have an inverting output, so a chain may invert the data that passes through it. The scan report in ``runs/`` gives each chain's length and inversion. The line stores are not part of the chains and are disabled while ``scan_en`` is high.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into ``build/nordend_sr/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``nordend_sr.gds``
+   * - Abstract
+     - ``nordend_sr.lef``
+   * - Timing models at SS, TT and FF
+     - ``nordend_sr_SS.lib``, ``nordend_sr_TT.lib``, ``nordend_sr_FF.lib``
+   * - Netlist, logical and with physical cells
+     - ``nordend_sr.v``, ``nordend_sr_physical.v``
+   * - Parasitics
+     - ``nordend_sr.spef``
+   * - Constraints by mode
+     - ``nordend_sr_func.sdc``, ``nordend_sr_shift.sdc``
+
+The abstract blocks every layer from M1 to M9 over the whole block, with the signal pins on M4 and M5 at the edges and the supply pins on the M9 straps. You must place the block with its origin on a multiple of 8.64 um of the top level's track grid, because the pins are reachable only when they sit on the top level's tracks.
+
+The timing models are written from the function mode only, one corner per session, and contain the block's own clock tree delay. They must be timed with propagated clocks, because with ideal clocks the clock-to-output arcs lose the tree delay (69.6 ps in place of 458 ps on ``out_data[0]`` at SS in a test on an earlier layout). The models leave out the SDC's 5% derates, the line stores' 10% derate and the clock uncertainty, so the top level must apply its own. The SDC files are written after the final layout is read, and each port budget in them names its reference register inside the block. They therefore serve flat timing with the netlist and SPEF, not timing with the models.

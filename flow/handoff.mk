@@ -1,0 +1,61 @@
+# Nordend-SR hand-off views
+
+.PHONY: handoff
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_RUN = $(RUN) INPUT_DB=$(BUILD)/6_final.odb INPUT_SPEF=$(BUILD)/6_final.spef
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/nordend_sr_$(corner).lib)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/nordend_sr,.lef .v _physical.v .spef .gds _func.sdc _shift.sdc) $(HANDOFF_LIBS)
+
+# Read back the abstract and each model, then require the clock to output to fall from SS to TT to FF
+handoff: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_WORK)
+	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "check: $$view is missing or empty"; exit 1; }; echo "check: $$(basename $$view) $$(stat -L -c %s $$view) bytes"; done
+	$(RUN) STEP=check_lef CHECK_LEF=$(HANDOFF)/nordend_sr.lef $(OPENROAD_RUN) flow/handoff.tcl 2>&1 \
+	  | tee $(LOGS)/handoff_check_lef.log | { grep -E "^check:|ERROR|kB peak" || true; }
+	@rm -f $(LOGS)/handoff_check_lib.log
+	for lib in $(HANDOFF_LIBS); do \
+	  $(RUN) STEP=check_lib CHECK_LEF=$(HANDOFF)/nordend_sr.lef CHECK_LIB=$$lib WORK=$(HANDOFF_WORK) \
+	    $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee -a $(LOGS)/handoff_check_lib.log | { grep -E "^check:|ERROR|kB peak" || true; }; \
+	done
+	grep "clock to output" $(LOGS)/handoff_check_lib.log | awk '{ for (i = 1; i < NF; i++) if ($$i == "output") delay = $$(i + 1); \
+	  if (count++ && delay >= last) slower = 1; last = delay } \
+	  END { if (count != 3 || slower) { print "check: FAIL, clock to output does not fall from SS to TT to FF"; exit 1 } \
+	  print "check: clock to output falls from SS to TT to FF" }'
+
+# Abstract, logical netlist and netlist with the physical cells
+$(HANDOFF)/nordend_sr.lef $(HANDOFF)/nordend_sr.v $(HANDOFF)/nordend_sr_physical.v &: $(BUILD)/6_final.odb flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(HANDOFF_RUN) STEP=views OUTPUT_LEF=$(HANDOFF)/nordend_sr.lef OUTPUT_NETLIST=$(HANDOFF)/nordend_sr.v \
+	  OUTPUT_PHYSICAL=$(HANDOFF)/nordend_sr_physical.v $(OPENROAD_RUN) flow/handoff.tcl 2>&1 \
+	  | tee $(LOGS)/handoff_views.log | { grep -E "^handoff:|ERROR|kB peak" || true; }
+
+# Model constraints without port drivers and loads
+# write_timing_model counts the clock port's driving cell into every arc, so exactly these two lines are dropped.
+$(HANDOFF_WORK)/func_model.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -vE "^set_(driving_cell|load) " $< > $@
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 2
+
+# Timing model, one corner per session
+$(HANDOFF)/nordend_sr_%.lib: $(BUILD)/6_final.odb $(HANDOFF_WORK)/func_model.sdc flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(HANDOFF_RUN) STEP=model CORNER=$* MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc OUTPUT_LIB=$@ \
+	  $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$*.log | { grep -E "^handoff:|^wns|ERROR|kB peak" || true; }
+
+# Mode constraints as write_sdc gives them after the final layout is read, not copies of constraints/
+# The written file names the reference register of each port budget and no longer sources the sign-off helpers.
+$(HANDOFF)/nordend_sr_%.sdc: constraints/%.sdc $(BUILD)/6_final.odb flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(HANDOFF_RUN) STEP=sdc MODE_SDC=$< OUTPUT_SDC=$@ $(OPENROAD_RUN) flow/handoff.tcl 2>&1 \
+	  | tee $(LOGS)/handoff_$*_sdc.log | { grep -E "^handoff:|ERROR|kB peak" || true; }
+
+# Parasitics and layout of the final database
+$(HANDOFF)/nordend_sr.spef: $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/6_final.spef $@
+$(HANDOFF)/nordend_sr.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
