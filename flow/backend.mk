@@ -1,6 +1,9 @@
 # Nordend-SR back end
 
-.PHONY: cts route global-route final picture
+.PHONY: cts route global-route eco final picture
+
+# The hold margin of the ECO covers the change in the wires when every signal net is routed again
+ECO_HOLD_MARGIN ?= 10
 
 CELL_REPORT = $(PYTHON) flow/cells.py report --view $(VIEW)
 
@@ -35,11 +38,19 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sum
 	  | tee $(LOGS)/5_2_route.log | { grep -E "^route:|^(wns|tns)|DRT-0199|ERROR|kB peak" || true; }
 	$(CELL_REPORT) $@ --stage route --out $(BUILD)/reports/5_2_cells.md | grep -E "^cells: (PASS|FAIL)"
 
+# Hold ECO on the routed database
+eco: $(BUILD)/5_3_eco.odb
+$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb flow/eco.tcl $(SDC_FUNC) $(VIEW)/manifest.sha256,$(THREADS) $(ECO_HOLD_MARGIN)))
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sum
+	$(RUN) INPUT_DB=$(BUILD)/5_2_route.odb OUTPUT_DB=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD_RUN) flow/eco.tcl 2>&1 \
+	  | tee $(LOGS)/5_3_eco.log | { grep -E "^eco:|^(wns|tns)|RSZ-0032|ERROR|kB peak" || true; }
+	$(CELL_REPORT) $@ --stage eco --out $(BUILD)/reports/5_3_cells.md | grep -E "^cells: (PASS|FAIL)"
+
 # Fill, final database, DEF and GDS
 final: $(BUILD)/6_final.gds
-$(eval $(call stamp,final,$(BUILD)/5_2_route.odb flow/finish.tcl $(SDC_FUNC) $(VIEW)/manifest.sha256,$(THREADS)))
+$(eval $(call stamp,final,$(BUILD)/5_3_eco.odb flow/finish.tcl $(SDC_FUNC) $(VIEW)/manifest.sha256,$(THREADS)))
 $(BUILD)/6_final.odb: $(STAMPS)/final.sum
-	$(RUN) STEP=final INPUT_DB=$(BUILD)/5_2_route.odb OUTPUT_DB=$@ $(OPENROAD_RUN) flow/finish.tcl 2>&1 \
+	$(RUN) STEP=final INPUT_DB=$(BUILD)/5_3_eco.odb OUTPUT_DB=$@ $(OPENROAD_RUN) flow/finish.tcl 2>&1 \
 	  | tee $(LOGS)/6_final.log | { grep -E "^final:|^(wns|tns)|ERROR|kB peak" || true; }
 	$(CELL_REPORT) $@ --stage final --out $(BUILD)/reports/6_cells.md | grep -E "^cells: (PASS|FAIL)"
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb

@@ -105,6 +105,8 @@ def check_utilization():
     band_area = 0.0
     for inst in block.getInsts():
         box = box_um(inst.getBBox())
+        if inst.getMaster().getType() == "CORE_SPACER":
+            continue
         if inst.getMaster().isBlock():
             macro_area += area(box)
         else:
