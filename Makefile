@@ -151,7 +151,7 @@ ci:
 
 # Rebuild to GDS, then run the sign-off command and the own checks
 signoff:
-	BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/signoff.sh
+	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
 
 FORCE:
 include flow/backend.mk

@@ -388,11 +388,11 @@ The outline is sized from the synthesized standard-cell area at 53% utilization 
    * - Quantity
      - Value
    * - Standard cells at synthesis
-     - 6,649 um2 (47,425 cells)
+     - 6,650 um2 (47,517 cells)
    * - Scan flip-flops in place of plain ones
      - +590 um2
    * - Logic area at 53%
-     - (6,649 + 590) / 0.53 = 13,659 um2
+     - (6,650 + 590) / 0.53 = 13,660 um2
    * - Macro row with halos
      - 163.84 x 86.00 um = 14,090 um2
    * - Channel area credited to logic
@@ -400,7 +400,7 @@ The outline is sized from the synthesized standard-cell area at 53% utilization 
    * - Monitor keep-out
      - 14 x 14 um = 196 um2
    * - Core
-     - 13,659 + 14,090 + 196 - 565 = 27,381 um2, aspect 1.3, snapped to 189.65 x 144.72 um
+     - 13,660 + 14,090 + 196 - 565 = 27,381 um2, aspect 1.3, snapped to 189.65 x 144.72 um
    * - Die
      - 193.97 x 149.04 um (2.16 um margin on each side)
 
@@ -409,6 +409,11 @@ The eight macros (16.72 x 84 um) form one row flush with the north and east core
 The 14 x 14 um keep-out for the SoC's process and thermal monitor is centred one third of the way in from the west and south core edges, at (65.38, 50.40) um. It holds no cells and no M1 to M4 wires. It lies south of the back-to-back pair 1 and 2, 3.48 um from their halo and 4.67 um from the mouth of the channel between macros 0 and 1.
 
 Pixel input pins are on the west edge, pixel output pins on the east edge, the AXI4-Lite, clock and reset pins on the north edge over the west strip, and the scan pins on the south edge. Signals use M1 to M7, and M8 and M9 carry only VDD and VSS.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``7a8f163``. Synthesis of that RTL gives 47,517 standard cells of 6,650 um2, and the eight line stores add 11,008 um2 in their Liberty view. The outline follows from that area as derived above. The core is 189.648 x 144.72 um (27,446 um2) and the die is 193.968 x 149.04 um, which is 28,909 um2 at an aspect ratio of 1.30. Any later RTL change needs a reason from a report, a review or a failing test, and that reason must be stated in its commit message.
 
 Power
 -----

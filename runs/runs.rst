@@ -116,3 +116,36 @@ Each row is one run of the flow. Slack is at SS with 5% OCV and the 28 ps setup 
      - 7,744
      - 55,664
      - ``07_first_signoff.rst``
+   * - route, frozen RTL
+     - RTL ``7a8f163``, flow ``856432e``
+     - detailed route
+     - +9.77
+     - 0
+     - -5.08 (FF)
+     - 0
+     - 0
+     - 8,542
+     - 63,174
+     - ``08_current_rtl_layout.rst``
+   * - hold ECO and final
+     - RTL ``7a8f163``, flow ``856432e``
+     - ECO, fill, GDS
+     - +10.39
+     - 0
+     - -2.88 (FF)
+     - 0
+     - 0
+     - 8,568
+     - 63,536
+     - ``08_current_rtl_layout.rst``
+   * - sign-off 2
+     - RTL ``7a8f163``, layout of ``hold ECO and final``
+     - sign-off
+     - +10.4 (SS)
+     - 0
+     - -2.88 (FF)
+     - 0
+     - 0
+     - 8,568
+     - 63,536
+     - ``09_second_signoff.rst``

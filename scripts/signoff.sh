@@ -74,7 +74,7 @@ check power-sources power_sources
 
 # Run the sign-off command in both modes at every corner
 check signoff verdict "$build/signoff_checks/signoff.txt" \
-    signoff run signoff/nordend_sr.toml --out "$build/signoff" -j "$jobs"
+    signoff run signoff/nordend_sr.toml --out "$build/signoff" -j "$jobs" ${SIGNOFF_ARGS:-}
 if [ -f "$build/signoff_checks/signoff.txt" ]; then
     grep -E "^(FAIL|ERROR|OPEN)|SIGNOFF" "$build/signoff_checks/signoff.txt" | sed 's/^/    /'
 fi

@@ -103,3 +103,12 @@ name = "latency_script"
 patch = "tests/faults/extra_pipeline_stage.patch"
 command = "python3 scripts/latency.py --work build/nordend_sr/latency_fault"
 says = "FAIL measured 14"
+
+# Hand-off views
+[[rebuilt]]
+committed = "handoff/nordend_sr.lef"
+built = "build/nordend_sr/handoff/nordend_sr.lef"
+
+[[rebuilt]]
+committed = "handoff/nordend_sr_*.lib"
+built = "build/nordend_sr/handoff/nordend_sr_*.lib"
