@@ -75,36 +75,48 @@ report_checks -path_delay min -group_path_count 10 -corner ff
 report_checks -path_delay min -group_path_count 5 -corner ss
 utl::teeFileEnd
 
-# Note every instance and its master before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+# Repair hold with the extracted wires, keeping setup, and legalize only the new and resized cells
+proc repair_hold {margin} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+    }
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  utl::report "eco: [llength $changed] new or resized instances"
+  return [llength $changed]
 }
 
-# Repair hold with the extracted wires, keeping setup
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-
-# Sort the instances into the changed, which may move, and the rest, which are locked
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend locked $inst
+proc route_in_detail {} {
+  detailed_route -output_drc $::reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+  utl::report "eco: $violations violations after detailed routing"
+  if {$violations > 0} {
+    error "eco: detailed routing left $violations violations"
   }
 }
-utl::report "eco: [llength $changed] new or resized instances"
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+
+set changed [repair_hold $hold_margin]
 
 # Route every signal net again from new guides
 # An incremental detailed route on this database rerouted the nets over their old wires and left about
@@ -119,19 +131,27 @@ foreach net [$block getNets] {
 }
 utl::report "eco: took the wires off $destroyed signal nets"
 global_route -congestion_report_file $reports/5_3_eco_congestion.rpt -congestion_iterations 30 -verbose
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-utl::report "eco: $violations violations after detailed routing"
-if {$violations > 0} {
-  error "eco: detailed routing left $violations violations"
-}
+route_in_detail
+
+# Repair again what the new wires left
+# Routing every net again moves the clock arrivals by up to about 25 ps, so a few scan hops miss hold again.
+# This round stays in the routing session, where the global and detailed routers reroute only the changed nets
+# and the clock wires are kept.
+extract rerouted
+utl::teeFileBegin $reports/5_3_eco_rerouted.rpt
+report_eco "after the first round"
+utl::teeFileEnd
+global_route -start_incremental
+set changed_again [repair_hold 2]
+global_route -end_incremental
+route_in_detail
 write_db $::env(OUTPUT_DB)
 
 # Extract again and report
 extract repaired
 utl::teeFileBegin $reports/5_3_eco.rpt
 report_eco "after repair"
-utl::report "eco: [llength $changed] new or resized instances, $violations violations"
+utl::report "eco: $changed and then $changed_again new or resized instances"
 report_checks -path_delay min -group_path_count 5 -corner ff
 report_checks -path_delay max -group_path_count 5 -corner ss
 utl::teeFileEnd
