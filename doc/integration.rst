@@ -10,23 +10,23 @@ Clocks
 
 The SoC must keep the skew between the two clock ports within 20 ps at every corner. The block's constraints add this figure to the uncertainty between the clocks (48 ps for setup, 28 ps for hold). A larger skew can break hold on the status paths from the core domain to the register domain.
 
-.. list-table:: Clock tree insertion delays, mean over the registers (first routed layout, estimates)
+.. list-table:: Clock tree insertion delays, mean over the registers
    :header-rows: 1
 
    * - Clock
      - SS (ps)
      - FF (ps)
    * - ``core_clk`` to registers
-     - 400
-     - 210
+     - 365
+     - 193
    * - ``core_clk`` to the line store clock pins
-     - 228
-     - 127
+     - 220
+     - 113
    * - ``reg_clk`` to registers
-     - 487
-     - 247
+     - 478
+     - 244
 
-The figures come from the flow's own extraction of the first routed layout (``runs/06_first_route.rst``) and change with every layout. The ``reg_clk`` tree is built later than the ``core_clk`` tree on purpose, so that the configuration paths meet hold.
+The figures come from the final layout of the frozen RTL (``runs/08_current_rtl_layout.rst``), timed with its extracted parasitics and the function mode's derates, and they change with every layout. The line store figures rest on the macros' typical-only view and are estimates. The ``reg_clk`` tree is built later than the ``core_clk`` tree on purpose, so that the configuration paths meet hold.
 
 Resets
 ------

@@ -1,7 +1,7 @@
 Layout of the frozen RTL and the hold ECO
 =========================================
 
-The frozen RTL (``7a8f163``) was built from an empty build folder through ``make final handoff picture`` with 8 threads, so every stage from synthesis to GDS ran on the current flow. This is the layout in the README picture and the one that the sign-off run of ``runs/09_second_signoff.rst`` judged.
+The frozen RTL (``7a8f163``) was built from an empty build folder through ``make final handoff picture`` with 8 threads, so every stage from synthesis to GDS ran on the current flow. The sign-off run of ``runs/09_second_signoff.rst`` judged the layout after the first ECO round, and ``runs/10_third_signoff.rst`` the one after the second, which is in the README picture.
 
 Stages
 ------
@@ -45,13 +45,13 @@ Stages
      - +9.77
      - -5.08
      - 63,174
-   * - hold ECO
+   * - hold ECO, first round only
      - 1,777 s
      - 10.7 GB
      - +10.39
      - -2.88
      - 63,536
-   * - fill, final database, GDS
+   * - fill, final database, GDS, after the first round
      - 210 s
      - 1.9 GB
      -
@@ -85,6 +85,8 @@ Clock trees
      - 76.2 ps
      -
 
+The table gives the tree stage's figures with placement parasitics. Timed on the final database with its extracted parasitics, the mean insertion is 365 ps at SS and 193 ps at FF for the ``core_clk`` registers, 478 and 244 ps for the ``reg_clk`` registers, and 220 and 113 ps for the line store clock pins.
+
 The tree step moved 14 clock gates to earlier taps and delayed 23, and 11 root buffers put ``reg_clk`` behind ``core_clk``. Repair after the tree added 5,697 hold buffers: none on a line store input, 185 on status paths from ``core_clk`` to ``reg_clk`` and 96 on configuration paths from ``reg_clk`` to ``core_clk``. A count of the 1,971 hold misses before that repair, made with placement parasitics on ``4_1_tree.odb``, found 1,671 on scan inputs fed by the previous flop of the chain, 120 on registers that capture line store read data, 118 on other register-to-register paths and 62 from input ports. The scan hops dominate because chains are stitched by location across gated branches whose arrivals differ by up to 114 ps at SS.
 
 Hold ECO
@@ -101,7 +103,38 @@ That run also showed 820 ``STA-1652`` warnings in the final report (``pin gate_d
 
 Both were +20.4 and +22.1 ps before the ECO. Their launch flops in the input stage now receive the clock 24 ps earlier, because routing every net again changed the clock wires: the leaf net from ``clkbuf_leaf_5_core_clk`` to ``u_input_stage/clock_gate_6`` went from 47.5 to 33.1 ps and the gated root net from 28.7 to 22.4 ps.
 
+Second repair round
+-------------------
+
+The stage now repairs a second time in the same session. It extracts the new wires, repairs hold with a 2 ps margin, and lets the global and detailed routers reroute only the changed nets, so the clock wires stay as the first round left them. The ECO stage then took 3,563 s and 11.0 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the ECO stage
+     - WNS hold FF (ps)
+     - TNS hold (ps)
+     - Buffers added
+     - Routing violations
+   * - routed database, before repair
+     - -5.08
+     - -8.71
+     -
+     - 0
+   * - after the first round, every signal net routed again
+     - -2.88
+     - -4.63
+     - 362
+     - 0
+   * - after the second round, changed nets routed again
+     - +2.05
+     - 0
+     - 3
+     - 0
+
+Setup at SS stayed at +10.39 ps. The final database has 63,539 instances and 200,992 fill cells. The sign-off run on it is ``runs/10_third_signoff.rst``.
+
 Other checks on this layout
 ---------------------------
 
-The own checks of ``make signoff`` ran on the final database. Scan shift passed on all eight chains (1,096 or 1,097 flops on chains 0 to 6, 419 on chain 7), the four-state reset check and the latency check passed, and the cell list reports show 0 cells outside the list at every stage, with SLVT at most 2.6% of the logic instances. The floorplan check failed on one rule. The logic band is at 61.5% at the final stage, above the 60.9% that the check allows for growth from the starting 53%. The 6,059 hold buffers of the tree and ECO stages account for most of that growth. Core utilization is 72.2% with the macros.
+The own checks of ``make signoff`` ran on the final database. Scan shift passed on all eight chains (1,096 or 1,097 flops on chains 0 to 6, 419 on chain 7), the four-state reset check and the latency check passed, and the cell list reports show 0 cells outside the list at every stage, with SLVT at most 2.6% of the logic instances. The floorplan check failed on one rule. The logic band is at 61.5% at the final stage, above the 60.9% that the check allows for growth from the starting 53%. The hold buffers of the tree, global route and ECO stages (5,697, 177 and 362, then 3 in the second ECO round) account for most of that growth. Core utilization is 72.2% with the macros.

@@ -149,3 +149,25 @@ Each row is one run of the flow. Slack is at SS with 5% OCV and the 28 ps setup 
      - 8,568
      - 63,536
      - ``09_second_signoff.rst``
+   * - hold ECO, second round
+     - RTL ``7a8f163``, flow ``171eeb9``
+     - ECO, fill, GDS
+     - +10.39
+     - 0
+     - +2.05 (FF)
+     - 0
+     - 0
+     - 8,569
+     - 63,539
+     - ``08_current_rtl_layout.rst``
+   * - sign-off 3
+     - RTL ``7a8f163``, layout of ``hold ECO, second round``
+     - sign-off
+     - +10.4 (SS)
+     - 0
+     - +2.05 (FF)
+     - 0
+     - 0
+     - 8,569
+     - 63,539
+     - ``10_third_signoff.rst``

@@ -4,34 +4,34 @@ Nordend-SR is the example-based 2x luma super-resolution engine of an 8K TV pict
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The RTL is frozen at `7a8f163`. Synthesis gives 47,517 standard cells of 6,650 um2, and the outline derived from that area is a die of 193.968 x 149.04 um (28,909 um2, aspect 1.30), as `doc/specification.rst` sets out. The full-size layout is routed, repaired by the hold ECO stage, filled and streamed to GDS, and the hand-off views are built from it. The second whole sign-off run on that layout ended in `SIGNOFF FAIL` with 25 checks passed, DRC and LVS among them (`runs/09_second_signoff.rst`). Two items are open: hold at FF misses by 2.88 ps on two scan inputs, and the RTL-to-netlist proof cannot pair 443 registers whose array words synthesis merged. The other failures were rows of `signoff/pending` for misses that this layout no longer has. The floorplan check of `make signoff` fails on the logic band utilization. Each open miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at `7a8f163`. Synthesis gives 47,517 standard cells of 6,650 um2, and the outline derived from that area is a die of 193.968 x 149.04 um (28,909 um2, aspect 1.30), as `doc/specification.rst` sets out. The full-size layout is routed, repaired by the two-round hold ECO stage, filled and streamed to GDS, and the hand-off views are built from it. The third whole sign-off run on that layout ended in `SIGNOFF OPEN` with 29 checks passed, slack, DRC and LVS among them (`runs/10_third_signoff.rst`). One item is open: the RTL-to-netlist proof cannot pair 443 registers whose array words synthesis merged. The floorplan check of `make signoff` fails on the logic band utilization. Each open miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the sign-off run `runs/09_second_signoff.rst` on the layout of RTL `7a8f163` and flow `856432e` unless the run column names another.
+Figures come from the sign-off run `runs/10_third_signoff.rst` (sign-off 3) on the layout of RTL `7a8f163` and flow `171eeb9` unless the run column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941.176 ps | +10.4 ps | sign-off 2 |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | -2.88 ps at FF on 2 of 17,344 endpoints (not met); +3.9 ps at SS, +7.2 ps at TT | sign-off 2 |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941.176 ps | +10.4 ps | sign-off 3 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +2.05 ps at FF, +13.0 ps at TT, +3.9 ps at SS (line store read data, estimate) | sign-off 3 |
 | Register clock | 531.25 MHz, synchronous divide-by-two | tree 34.7 ps later than `core_clk` at FF, 83.6 ps at SS | `runs/08_current_rtl_layout.rst` |
 | Line store clock tap | at least 65 ps early at FF | 76.5 ps at FF, 145.7 ps at SS | `runs/08_current_rtl_layout.rst` |
-| Port register skew | within sign-off's window | 21.8 ps on `core_clk` (at most 47.1), 6.6 ps on `reg_clk` | sign-off 2 |
-| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF; `sdc`, `constrained`, `exceptions` pass | sign-off 2 |
-| Throughput | at most 4,024 cycles per output line | 3,888 (`bench_line_cycles`) | sign-off 2 |
+| Port register skew | within sign-off's window | 21.8 ps on `core_clk` (at most 47.1) and 5.8 ps on `reg_clk` (at most 94.1), at SS | sign-off 3 |
+| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF; `sdc`, `constrained`, `exceptions` pass | sign-off 3 |
+| Throughput | at most 4,024 cycles per output line | 3,888 (`bench_line_cycles`) | sign-off 3 |
 | Latency, window column to pixel 2x+1 | at most 15 cycles | 13 on every odd pixel | `make latency` in `make signoff` |
 | Cells outside the approved list | 0 at every stage | 0 at synthesis, placement, tree, routing, ECO and final | `make signoff` cell lists |
 | SLVT share | at most 32% | 2.6% of logic instances at most, any stage | `make signoff` cell lists |
-| Static IR drop, bump model, 3 mW per macro | at most 2% per rail | VDD 1.47%, VSS 1.54% | sign-off 2 |
-| Power | | 75.8 mW on the workload at TT (estimate, typical macro view) | sign-off 2 |
-| DRC and LVS | no marker beyond a stock block's | 0 judged DRC markers, LVS passes | sign-off 2 |
+| Static IR drop, bump model, 3 mW per macro | at most 2% per rail | VDD 1.47%, VSS 1.54% | sign-off 3 |
+| Power | | 75.8 mW on the workload at TT (estimate, typical macro view) | sign-off 3 |
+| DRC and LVS | no marker beyond a stock block's | 0 judged DRC markers, LVS passes | sign-off 3 |
 | Starting utilization | 53% | logic band 53.5% at placement; 61.5% at the final stage against the check's 60.9% (not met) | `runs/02_first_placement.rst`, `runs/08_current_rtl_layout.rst` |
 | Outline | about 1.3 to 1 | 193.968 x 149.04 um die, 28,909 um2 (1.30) | `doc/specification.rst`, RTL freeze |
-| Size | about 48,000 instances | 47,517 standard cells at synthesis, 63,536 routed (6,059 hold buffers) | `runs/08_current_rtl_layout.rst` |
+| Size | about 48,000 instances | 47,517 standard cells at synthesis, 63,539 routed (6,239 hold buffers) | `runs/08_current_rtl_layout.rst` |
 | Scan | full scan, 8 chains, 0 to 6 within 1% | 1,096 to 1,097 flops on 0 to 6, 419 on chain 7, every chain shifts on the final database | `make scan-shift` in `make signoff` |
 | Reset | no control output unknown after reset | 0 unknown | `make reset-xcheck` in `make signoff` |
-| Bench quality | 85% of 30 mutants, 70% of 20 control mutants, 90% coverage | 29/30 and 20/20; 99.1% of lines, 98.9% of branches | sign-off 2 |
-| RTL matches netlist | proof complete | 443 registers unpaired or mispaired (not met) | sign-off 2 |
+| Bench quality | 85% of 30 mutants, 70% of 20 control mutants, 90% coverage | 29/30 and 20/20; 99.1% of lines, 98.9% of branches | sign-off 3 |
+| RTL matches netlist | proof complete | 443 registers unpaired or mispaired (not met) | sign-off 3 |
 
 The line stores have only a typical timing view, so every figure on their paths is an estimate.
 
@@ -63,7 +63,6 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 
 ## Open items
 
-- Hold at FF on two scan inputs (-2.88 ps). The ECO routes every signal net again, which moves clock arrivals by up to 24 ps, so a second repair that keeps the clock wires is needed.
-- The RTL-to-netlist proof needs each array word kept as a register of its own in synthesis, which brings a new layout.
+- The RTL-to-netlist proof needs each array word kept as a register of its own in synthesis (`magnitude` in the sum of absolute differences units, `upscaled_delay` in the blend unit). Synthesizing `sad_unit` alone keeps the words apart, so the merge happens only in the full design. The fix brings a new layout.
 - The logic band ends at 61.5%. Of the 1,971 hold misses before the tree stage's repair, 1,671 are scan hops between flops on different gated branches, so stitching chains along the clock branches would remove most of the 5,697 buffers that repair added.
 - `make ci` took 27 minutes on a loaded machine, over the 20-minute aim.
