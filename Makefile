@@ -55,6 +55,7 @@ $(eval $(call stamp,synth,flow/synth.tcl design.json $(RTL) $(VIEW)/manifest.sha
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 	$(RUN) SYNTH_OUT=$(BUILD) CELL_VIEW=$(VIEW) $(YOSYS) -c flow/synth.tcl 2>&1 \
 	  | tee $(LOGS)/1_synth.log | { grep -E "^synth:|ERROR|kB peak" || true; }
+	$(CELL_REPORT) $@ --stage synth --out $(BUILD)/reports/1_cells.md | grep -E "^cells: (PASS|FAIL)"
 
 # Floorplan, pins and taps
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -108,6 +109,7 @@ $(eval $(call stamp,detail,$(BUILD)/3_3_repair.odb flow/place.tcl $(SDC_FUNC) $(
 $(BUILD)/3_4_place.odb: $(STAMPS)/detail.sum
 	$(RUN) STEP=detail INPUT_DB=$(BUILD)/3_3_repair.odb OUTPUT_DB=$@ $(OPENROAD_RUN) flow/place.tcl 2>&1 \
 	  | tee $(LOGS)/3_4_place.log | { grep -E "^(wns|tns|slvt)|ERROR|kB peak" || true; }
+	$(CELL_REPORT) $@ --stage place --out $(BUILD)/reports/3_4_cells.md | grep -E "^cells: (PASS|FAIL)"
 
 # Layout picture
 image: $(BUILD)/reports/3_4_place.png

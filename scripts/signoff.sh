@@ -25,7 +25,7 @@ check() {
 # Require every stage's cell list report to pass
 cell_reports() {
     local stage report
-    for stage in 4_1 4_2 5_1 5_2 5_3 6; do
+    for stage in 1 3_4 4_1 4_2 5_1 5_2 5_3 6; do
         report="$build/reports/${stage}_cells.md"
         if [ ! -s "$report" ]; then
             echo "cell report $report is missing"
