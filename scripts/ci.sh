@@ -39,16 +39,13 @@ run_step latency make BUILD="$build" latency
 run_step scan-shift make BUILD="$build" scan-shift
 
 # Collect the function checks
-echo "ci: signoff function checks"
-if wait "$function_job"; then
-    passed=$((passed + 1))
-    echo "ci: signoff-function passed"
-else
-    failed=$((failed + 1))
-    failures+=("signoff-function")
-    echo "ci: signoff-function FAILED, last lines:"
-    tail -n 30 "$build/ci/function.log" | sed 's/^/    /'
-fi
+collect_function() {
+    local status=0
+    wait "$function_job" || status=$?
+    tail -n 30 "$build/ci/function.log"
+    return "$status"
+}
+run_step signoff-function collect_function
 grep -E "^(PASS|FAIL|OPEN)|figures|SIGNOFF" "$build/ci/function.log" | sed 's/^/    /'
 
 finish_steps
