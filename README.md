@@ -63,6 +63,6 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 
 ## Open items
 
-- The RTL-to-netlist proof needs each array word kept as a register of its own in synthesis (`magnitude` in the sum of absolute differences units, `upscaled_delay` in the blend unit). Synthesizing `sad_unit` alone keeps the words apart, so the merge happens only in the full design. The fix brings a new layout.
+- The RTL-to-netlist proof needs each array word kept as a register of its own (`magnitude` in the sum of absolute differences units, `upscaled_delay` in the blend unit). Synthesis widens these arrays into two-word memories before it maps them to registers. In a trial synthesis, mapping memories to registers right after elaboration kept every word apart. That change brings a new layout.
 - The logic band ends at 61.5%. Of the 1,971 hold misses before the tree stage's repair, 1,671 are scan hops between flops on different gated branches, so stitching chains along the clock branches would remove most of the 5,697 buffers that repair added.
 - `.ci/run` took 1,253 s (21 minutes) in a fresh clone with an empty HOME on this machine, just over the 20-minute aim. Global and detailed placement take 937 s of it.
