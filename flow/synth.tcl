@@ -37,6 +37,12 @@ hierarchy -check -top $top
 chformal -remove
 delete t:\$print
 
+# Map memories to registers before the coarse passes
+# Left to synth, memory_share widens the unpacked register arrays magnitude (sad_unit) and
+# upscaled_delay (blend_unit) into two-word memories, whose registers then carry the first word's
+# name: the RTL-to-netlist proof pairs registers by name and compared 180 of them with the wrong bits.
+memory_map
+
 # Run the coarse passes
 synth -top $top -booth -run :fine
 
