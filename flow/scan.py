@@ -146,6 +146,46 @@ def clock_root(net, memo):
     return root
 
 
+def clock_branch(net, memo):
+    # Name the nearest clock gate above a flop, or the clock port when no gate is between them.
+    path = []
+    branch = None
+    for depth in range(64):
+        if net is None:
+            break
+        if net.getName() in memo:
+            branch = memo[net.getName()]
+            break
+        path.append(net.getName())
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            branch = ports[0]
+            break
+        source = driver(net)
+        if source is None:
+            break
+        inst = source.getInst()
+        if inst.getMaster().getName().startswith("ICG"):
+            branch = inst.getName()
+            break
+        net = next(iterm for iterm in inst.getITerms() if iterm.isInputSignal()).getNet()
+    for name in path:
+        memo[name] = branch
+    return branch
+
+
+def group_by_branch(order, branches):
+    # Keep each clock gate's flops together in a chain, in their serpentine order.
+    # The tree balances gated branches against each other only coarsely, so a hop between two branches
+    # is where shift-mode hold is missed; grouping leaves one such hop per branch in the chain.
+    rank = {id(flop): number for number, flop in enumerate(order)}
+    members = {}
+    for flop in order:
+        members.setdefault(branches[id(flop)], []).append(rank[id(flop)])
+    centre = {branch: sum(ranks) / len(ranks) for branch, ranks in members.items()}
+    return sorted(order, key=lambda flop: (centre[branches[id(flop)]], branches[id(flop)], rank[id(flop)]))
+
+
 def serpentine(flops, band):
     # Order flops up the west half and back down the east half, so a chain starts and ends at the south.
     if not flops:
@@ -171,6 +211,8 @@ def serpentine(flops, band):
 def stitch():
     dbu = block.getDbUnitsPerMicron()
     memo = {}
+    branch_memo = {}
+    branches = {}
     domains = {}
     for inst in block.getInsts():
         if inst.getMaster().getName().startswith("SDFH"):
@@ -180,7 +222,9 @@ def stitch():
             if root not in ("core_clk", "reg_clk"):
                 fail(f"{inst.getName()} is clocked from {root}, not from core_clk or reg_clk")
             location = inst.getLocation()
-            domains.setdefault(root, []).append((location[0] / dbu, location[1] / dbu, inst))
+            flop = (location[0] / dbu, location[1] / dbu, inst)
+            branches[id(flop)] = clock_branch(inst.findITerm("CLK").getNet(), branch_memo)
+            domains.setdefault(root, []).append(flop)
     core = domains.get("core_clk", [])
     register = domains.get("reg_clk", [])
     print(f"scan: {len(core)} core_clk flops, {len(register)} reg_clk flops")
@@ -193,8 +237,8 @@ def stitch():
     for k in range(chain_count - 1):
         low = k * len(core) // (chain_count - 1)
         high = (k + 1) * len(core) // (chain_count - 1)
-        chains.append(("core_clk", serpentine(core[low:high], 2.7)))
-    chains.append(("reg_clk", serpentine(register, 2.7)))
+        chains.append(("core_clk", group_by_branch(serpentine(core[low:high], 2.7), branches)))
+    chains.append(("reg_clk", group_by_branch(serpentine(register, 2.7), branches)))
 
     # Stitch each chain from scan_in to scan_out
     # SDFH has only QN, so every flop inverts and the parity is the chain length modulo two.
@@ -223,9 +267,10 @@ def stitch():
         buffer.setPlacementStatus("PLACED")
         length = sum(math.hypot(order[i + 1][0] - order[i][0], order[i + 1][1] - order[i][1])
                      for i in range(len(order) - 1))
-        rows.append((k, domain, len(order), len(order) % 2, length, order))
+        changes = sum(branches[id(order[i])] != branches[id(order[i + 1])] for i in range(len(order) - 1))
+        rows.append((k, domain, len(order), len(order) % 2, length, order, changes))
         print(f"scan: chain {k} {domain:8s} {len(order):5d} flops, parity {len(order) % 2}, "
-              f"{length:8.0f} um of hops")
+              f"{length:8.0f} um of hops, {changes} between clock branches")
     if tie_inst is not None and not remove_if_unloaded(tie_inst):
         fail("scan_si_tie still drives SI pins after stitching")
 
@@ -237,13 +282,13 @@ def stitch():
         fail("core chains differ by more than 1%")
 
     with open(os.path.join(reports, "3_2_scan_chains.rpt"), "w") as report:
-        report.write("chain\tdomain\tlength\tparity\thop_um\tfirst\tlast\n")
-        for k, domain, count, parity, length, order in rows:
-            report.write(f"{k}\t{domain}\t{count}\t{parity}\t{length:.0f}\t{order[0][2].getName()}\t"
+        report.write("chain\tdomain\tlength\tparity\thop_um\tbranch_hops\tfirst\tlast\n")
+        for k, domain, count, parity, length, order, changes in rows:
+            report.write(f"{k}\t{domain}\t{count}\t{parity}\t{length:.0f}\t{changes}\t{order[0][2].getName()}\t"
                          f"{order[-1][2].getName()}\n")
     with open(os.path.join(os.path.dirname(output_db), "3_2_scan_chains.tsv"), "w") as table:
         table.write("chain\tposition\tinstance\n")
-        for k, domain, count, parity, length, order in rows:
+        for k, domain, count, parity, length, order, changes in rows:
             for position, (x, y, inst) in enumerate(order):
                 table.write(f"{k}\t{position}\t{inst.getName()}\n")
 
