@@ -388,11 +388,11 @@ The outline is sized from the synthesized standard-cell area at 53% utilization 
    * - Quantity
      - Value
    * - Standard cells at synthesis
-     - 6,650 um2 (47,517 cells)
+     - 6,771 um2 (48,714 cells)
    * - Scan flip-flops in place of plain ones
      - +590 um2
    * - Logic area at 53%
-     - (6,650 + 590) / 0.53 = 13,660 um2
+     - (6,771 + 590) / 0.53 = 13,889 um2
    * - Macro row with halos
      - 163.84 x 86.00 um = 14,090 um2
    * - Channel area credited to logic
@@ -400,20 +400,20 @@ The outline is sized from the synthesized standard-cell area at 53% utilization 
    * - Monitor keep-out
      - 14 x 14 um = 196 um2
    * - Core
-     - 13,660 + 14,090 + 196 - 565 = 27,381 um2, aspect 1.3, snapped to 189.65 x 144.72 um
+     - 13,889 + 14,090 + 196 - 565 = 27,611 um2, aspect 1.3, snapped to 192.24 x 146.88 um
    * - Die
-     - 193.97 x 149.04 um (2.16 um margin on each side)
+     - 196.56 x 151.20 um (2.16 um margin on each side)
 
 The eight macros (16.72 x 84 um) form one row flush with the north and east core edges, in R0 and MY only because their pins and supply stripes are on M4. Numbered west to east, macro 0 is MY, so its pins face east, and the orientations alternate from there. Macros 1 and 2, 3 and 4, and 5 and 6 stand back to back, and macro 7 puts its pinless edge against the east edge. The four channels, between 0 and 1, 2 and 3, 4 and 5, and 6 and 7, are 7.02 um wide and each serves two pin edges. A 2 um halo surrounds each group. West of the row, a full-height strip holds the input stage, the register file under the AXI pins, and the configuration copies.
 
-The 14 x 14 um keep-out for the SoC's process and thermal monitor is centred one third of the way in from the west and south core edges, at (65.38, 50.40) um. It holds no cells and no M1 to M4 wires. It lies south of the back-to-back pair 1 and 2, 3.48 um from their halo and 4.67 um from the mouth of the channel between macros 0 and 1.
+The 14 x 14 um keep-out for the SoC's process and thermal monitor is centred one third of the way in from the west and south core edges, at (66.24, 51.12) um. It holds no cells and no M1 to M4 wires. It lies south of the back-to-back pair 1 and 2, 4.92 um from their halo and 2.94 um from the mouth of the channel between macros 0 and 1.
 
 Pixel input pins are on the west edge, pixel output pins on the east edge, the AXI4-Lite, clock and reset pins on the north edge over the west strip, and the scan pins on the south edge. Signals use M1 to M7, and M8 and M9 carry only VDD and VSS.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``7a8f163``. Synthesis of that RTL gives 47,517 standard cells of 6,650 um2, and the eight line stores add 11,008 um2 in their Liberty view. The outline follows from that area as derived above. The core is 189.648 x 144.72 um (27,446 um2) and the die is 193.968 x 149.04 um, which is 28,909 um2 at an aspect ratio of 1.30. Any later RTL change needs a reason from a report, a review or a failing test, and that reason must be stated in its commit message.
+The RTL is frozen at commit ``7a8f163``. Since commit ``0d0e33c`` the synthesis script maps memories to registers before its coarse passes, because the RTL-to-netlist proof of sign-off found the registers of two merged array words under one name; the RTL itself did not change. Synthesis of the frozen RTL with that script gives 48,714 standard cells of 6,771 um2 (47,517 cells of 6,650 um2 before the script change), and the eight line stores add 11,008 um2 in their Liberty view. The outline follows from that area as derived above. The core is 192.24 x 146.88 um (28,236 um2) and the die is 196.56 x 151.20 um, which is 29,720 um2 at an aspect ratio of 1.30. This is the outline to fix in the limits. Any later RTL change needs a reason from a report, a review or a failing test, and that reason must be stated in its commit message.
 
 Power
 -----
