@@ -27,7 +27,7 @@ LOGS = $(BUILD)/logs
 RUN = mkdir -p $(LOGS) $(BUILD)/reports && /usr/bin/time -f "$@: %e s, %M kB peak" timeout $(TIME_LIMIT) env
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all view synth floorplan pdn ir place stitch ci-place check-floorplan image scan-shift reset-xcheck latency power-sources ci signoff FORCE
+.PHONY: all view synth floorplan pdn ir place stitch ci-place check-floorplan image scan-shift reset-xcheck latency clock-report power-sources ci signoff FORCE
 all: place
 
 # Content stamps
@@ -141,6 +141,14 @@ reset-xcheck: $(BUILD)/1_synth.v
 latency:
 	$(RUN) $(PYTHON) scripts/latency.py --design design.json --work $(BUILD)/latency 2>&1 \
 	  | tee $(LOGS)/latency.log
+
+# Clock tree figures on the final layout, one corner a session
+clock-report: $(BUILD)/6_final.odb
+	@rm -f $(BUILD)/reports/6_clocks.rpt $(LOGS)/clock_report.log
+	for corner in SS FF; do \
+	  $(RUN) CORNER=$$corner INPUT_DB=$< INPUT_SPEF=$(BUILD)/6_final.spef $(OPENROAD_RUN) flow/clock_report.tcl 2>&1 \
+	    | tee -a $(LOGS)/clock_report.log | grep -E "^clocks:|ERROR|kB peak" | tee -a $(BUILD)/reports/6_clocks.rpt; \
+	done
 
 # Bump feed points for the sign-off drop check
 power-sources: $(BUILD)/6_final.odb

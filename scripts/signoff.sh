@@ -71,6 +71,7 @@ check scan-shift make BUILD="$build" THREADS="$threads" CHECK_DB="$final" scan-s
 check reset-xcheck make BUILD="$build" reset-xcheck
 check latency make BUILD="$build" latency
 check power-sources power_sources
+check clock-report make BUILD="$build" THREADS="$threads" clock-report
 
 # Run the sign-off command in both modes at every corner
 check signoff verdict "$build/signoff_checks/signoff.txt" \

@@ -46,7 +46,8 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 | `make place` | floorplan, power grid, scan, placement and repair |
 | `make final` | clock trees, routing, the hold ECO, fill, final database and GDS (`build/nordend_sr/6_final.gds`) |
 | `make handoff` | GDS, abstract LEF, timing models at SS, TT and FF, netlists, SPEF and mode SDCs in `build/nordend_sr/handoff/`, each read back and checked |
-| `make signoff` | everything above from the committed files, then the cell lists of every stage, the floorplan rules, scan shift, reset X-state, latency, the feed point comparison and `signoff run` in both modes at every corner |
+| `make signoff` | everything above from the committed files, then the cell lists of every stage, the floorplan rules, scan shift, reset X-state, latency, the feed point comparison, the clock report and `signoff run` in both modes at every corner |
+| `make clock-report` | insertion delays, the `reg_clk` offset, the line store lead, skew and the hold buffer count on the final layout with its parasitics, at SS and FF, into `build/nordend_sr/reports/6_clocks.rpt` |
 | `make picture` | `doc/layout.png` from the final database |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and layers |
 
