@@ -17,16 +17,16 @@ The SoC must keep the skew between the two clock ports within 20 ps at every cor
      - SS (ps)
      - FF (ps)
    * - ``core_clk`` to registers
-     - 365
-     - 193
+     - 363
+     - 192
    * - ``core_clk`` to the line store clock pins
-     - 220
-     - 113
+     - 229
+     - 118
    * - ``reg_clk`` to registers
      - 478
-     - 244
+     - 243
 
-The figures come from the final layout of the frozen RTL (``runs/08_current_rtl_layout.rst``), timed with its extracted parasitics and the function mode's derates, and they change with every layout. The line store figures rest on the macros' typical-only view and are estimates. The ``reg_clk`` tree is built later than the ``core_clk`` tree on purpose, so that the configuration paths meet hold.
+The figures come from the final layout of the frozen RTL (``runs/11_fourth_signoff.rst``), timed by ``make clock-report`` with its extracted parasitics and the function mode's constraints, and they change with every layout. The line store figures rest on the macros' typical-only view and are estimates. The ``reg_clk`` tree is built later than the ``core_clk`` tree on purpose, so that the configuration paths meet hold.
 
 Resets
 ------

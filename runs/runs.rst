@@ -171,3 +171,14 @@ Each row is one run of the flow. Slack is at SS with 5% OCV and the 28 ps setup 
      - 8,569
      - 63,539
      - ``10_third_signoff.rst``
+   * - sign-off 4
+     - RTL ``7a8f163``, flow ``bf227d2``
+     - sign-off
+     - +10.2 (SS)
+     - 0
+     - +2.27 (FF)
+     - 0
+     - 0
+     - 8,346
+     - 59,832
+     - ``11_fourth_signoff.rst``

@@ -8,30 +8,30 @@ Nordend-SR is the example-based 2x luma super-resolution engine of an 8K TV pict
 
 ## Targets and results
 
-Figures come from the sign-off run `runs/10_third_signoff.rst` (sign-off 3) on the layout of RTL `7a8f163` and flow `171eeb9` unless the run column names another.
+Figures come from the sign-off run `runs/11_fourth_signoff.rst` (sign-off 4) on the layout of RTL `7a8f163` and flow `bf227d2` unless the run column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941.176 ps | +10.4 ps | sign-off 3 |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +2.05 ps at FF, +13.0 ps at TT, +3.9 ps at SS (line store read data, estimate) | sign-off 3 |
-| Register clock | 531.25 MHz, synchronous divide-by-two | tree 34.7 ps later than `core_clk` at FF, 83.6 ps at SS | `runs/08_current_rtl_layout.rst` |
-| Line store clock tap | at least 65 ps early at FF | 76.5 ps at FF, 145.7 ps at SS | `runs/08_current_rtl_layout.rst` |
-| Port register skew | within sign-off's window | 21.8 ps on `core_clk` (at most 47.1) and 5.8 ps on `reg_clk` (at most 94.1), at SS | sign-off 3 |
-| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF; `sdc`, `constrained`, `exceptions` pass | sign-off 3 |
-| Throughput | at most 4,024 cycles per output line | 3,888 (`bench_line_cycles`) | sign-off 3 |
-| Latency, window column to pixel 2x+1 | at most 15 cycles | 13 on every odd pixel | `make latency` in `make signoff` |
-| Cells outside the approved list | 0 at every stage | 0 at synthesis, placement, tree, routing, ECO and final | `make signoff` cell lists |
-| SLVT share | at most 32% | 2.6% of logic instances at most, any stage | `make signoff` cell lists |
-| Static IR drop, bump model, 3 mW per macro | at most 2% per rail | VDD 1.47%, VSS 1.54% | sign-off 3 |
-| Power | | 75.8 mW on the workload at TT (estimate, typical macro view) | sign-off 3 |
-| DRC and LVS | no marker beyond a stock block's | 0 judged DRC markers, LVS passes | sign-off 3 |
-| Starting utilization | 53% | logic band 53.5% at placement; 61.5% at the final stage against the check's 60.9% (not met) | `runs/02_first_placement.rst`, `runs/08_current_rtl_layout.rst` |
-| Outline | about 1.3 to 1 | 193.968 x 149.04 um die, 28,909 um2 (1.30) | `doc/specification.rst`, RTL freeze |
-| Size | about 48,000 instances | 47,517 standard cells at synthesis, 63,539 routed (6,239 hold buffers) | `runs/08_current_rtl_layout.rst` |
-| Scan | full scan, 8 chains, 0 to 6 within 1% | 1,096 to 1,097 flops on 0 to 6, 419 on chain 7, every chain shifts on the final database | `make scan-shift` in `make signoff` |
-| Reset | no control output unknown after reset | 0 unknown | `make reset-xcheck` in `make signoff` |
-| Bench quality | 85% of 30 mutants, 70% of 20 control mutants, 90% coverage | 29/30 and 20/20; 99.1% of lines, 98.9% of branches | sign-off 3 |
-| RTL matches netlist | proof complete | 443 registers unpaired or mispaired (not met) | sign-off 3 |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941.176 ps | +10.2 ps | sign-off 4 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +2.27 ps at FF, +9.5 ps at TT, +20.3 ps at SS | sign-off 4 |
+| Register clock | 531.25 MHz, synchronous divide-by-two | tree 35.2 ps later than `core_clk` at FF with placement parasitics, 51.6 ps on the final layout (114.4 ps at SS) | `make clock-report`, sign-off 4 |
+| Line store clock tap | at least 65 ps early at FF | 71.2 ps at FF, 136.6 ps at SS on the final layout (estimate) | `make clock-report`, sign-off 4 |
+| Port register skew | within sign-off's window | at most 17.6 ps on `core_clk` (window 47.1) and 7.3 ps on `reg_clk` (window 94.1), any corner | sign-off 4 |
+| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF; `sdc`, `constrained`, `exceptions` pass | sign-off 4 |
+| Throughput | at most 4,024 cycles per output line | 3,888 (`bench_line_cycles`) | sign-off 4 |
+| Latency, window column to pixel 2x+1 | at most 15 cycles | 13 on every odd pixel | `make latency`, sign-off 4 |
+| Cells outside the approved list | 0 at every stage | 0 at synthesis, placement, tree, routing, ECO and final | `make signoff` cell lists, sign-off 4 |
+| SLVT share | at most 32% | 2.7% of logic instances at most, any stage | `make signoff` cell lists, sign-off 4 |
+| Static IR drop, bump model, 3 mW per macro | at most 2% per rail | VDD 1.35%, VSS 1.65% | sign-off 4 |
+| Power | | 76.5 mW on the workload at TT (estimate, typical macro view) | sign-off 4 |
+| DRC and LVS | no marker beyond a stock block's | 0 judged DRC markers, LVS passes | sign-off 4 |
+| Starting utilization | 53% | logic band 53.5% at placement, 55.9% at the final stage (the check allows 60.9%) | `make check-floorplan`, sign-off 4 |
+| Outline | about 1.3 to 1 | 196.56 x 151.20 um die, 29,720 um2 (1.30) | `doc/specification.rst`, RTL freeze |
+| Size | about 48,000 instances | 48,714 standard cells at synthesis, 59,832 routed (1,131 hold buffers) | sign-off 4 |
+| Scan | full scan, 8 chains, 0 to 6 within 1% | 1,095 to 1,096 flops on 0 to 6, 419 on chain 7, every chain shifts on the final database | `make scan-shift`, sign-off 4 |
+| Reset | no control output unknown after reset | 0 unknown | `make reset-xcheck`, sign-off 4 |
+| Bench quality | 85% of 30 mutants, 70% of 20 control mutants, 90% coverage | 29/30 and 20/20; 99.1% of lines, 98.9% of branches | sign-off 4 |
+| RTL matches netlist | proof complete | sign-off's `rtl` check passes, but not as a full proof: 273 of 25,606 compare points rest on 20,000 random cycles, and scan mode is not compared (its notes) | sign-off 4 |
 
 The line stores have only a typical timing view, so every figure on their paths is an estimate.
 
@@ -51,7 +51,7 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 | `make picture` | `doc/layout.png` from the final database |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and layers |
 
-`build/` holds every result and is never committed. The stages rebuild when the content of their inputs changes.
+`build/` holds every result and is never committed. The stages rebuild when the content of their inputs changes. The thread count is one of the stages' settings from the supply grid on, so that a layout is only ever built at one count; any later target on a build folder, `make picture` included, must be given the `THREADS` that built it, or it rebuilds the layout from the grid on.
 
 ## Documents
 
@@ -64,6 +64,8 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 
 ## Open items
 
-- The RTL-to-netlist proof needs each array word kept as a register of its own (`magnitude` in the sum of absolute differences units, `upscaled_delay` in the blend unit). Synthesis widens these arrays into two-word memories before it maps them to registers. In a trial synthesis, mapping memories to registers right after elaboration kept every word apart. That change brings a new layout.
-- The logic band ends at 61.5%. Of the 1,971 hold misses before the tree stage's repair, 1,671 are scan hops between flops on different gated branches, so stitching chains along the clock branches would remove most of the 5,697 buffers that repair added.
-- `.ci/run` took 1,253 s (21 minutes) in a fresh clone with an empty HOME on this machine, just over the 20-minute aim. Global and detailed placement take 937 s of it.
+- Sign-off's RTL-to-netlist check passes, but 273 of its 25,606 compare points rest on 20,000 random cycles rather than a proof, and it compares with `scan_en` low only; in scan mode, the scan shift simulation checks only that each chain shifts.
+- The `reg_clk` tree lands 35.2 ps after the `core_clk` tree at FF with placement parasitics, as the tree stage aims, but 51.6 ps after it on the extracted final layout, against the plan's about 40 ps. Hold and setup between the clocks pass at every corner.
+- Mutant 22 of sign-off's draw (the line stores' read set reloaded at every column) survives. A k-induction proof that it cannot change an output was run outside the repository (`runs/04_mutants.rst`) and is not repeated in CI.
+- The first start of the reset X-state check on the fourth sign-off layout exited with status 1 and printed nothing; the same command line passed twice after it, and the cause was not found (`runs/11_fourth_signoff.rst`).
+- `.ci/run` took 1,253 s (21 minutes) in a fresh clone with an empty HOME on this machine, just over the 20-minute aim. Global and detailed placement take 937 s of it. A later fresh clone (`bc5a23f`) took 1,318 s at lower priority beside a layout build.
