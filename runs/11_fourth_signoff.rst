@@ -30,7 +30,14 @@ The sign-off command passed every check and failed only because two rows of ``si
    PASS  mutants      2 of 2 items passed, 1976 s
    SIGNOFF FAIL nordend_sr (not signed off): 28 passed; failed: rtl; not applicable: lock, frozen, antenna, levels, record
 
-The ``lock`` item was not applicable in the clone, which has no locked limits beside it. The rtl item notes that it compared with ``scan_en`` low only and that 273 of its 25,606 compare points rest on 20,000 random cycles rather than a proof. The own checks passed: the floorplan rules with the logic band at 55.9% and the core at 69.4%, scan shift on all eight chains, the four-state reset check (its first start exited with status 1 and no output; two starts of the same command line passed, and the cause was not found), latency, and the feed points, which equal the committed ones. Both pending rows were removed (``d03eaa0``), and ``signoff/pending`` is gone.
+The ``lock`` item was not applicable in the clone, which has no locked limits beside it. The rtl item notes that it compared with ``scan_en`` low only and that 273 of its 25,606 compare points rest on 20,000 random cycles rather than a proof. The own checks passed: the floorplan rules with the logic band at 55.9% and the core at 69.4%, scan shift on all eight chains, the four-state reset check (its first start exited with status 1 and no output; two starts of the same command line passed, and the cause was not found), latency, and the feed points, which equal the committed ones. Both pending rows were removed (``d03eaa0``), and ``signoff/pending`` is gone. The command ran again on the same layout with no pending rows and without ``--record``, so that its record check compared the figures with the ones just written::
+
+   PASS  rtl          7 of 7 items passed, 1486 s
+   PASS  drc          3 of 3 items passed, 1900 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS nordend_sr: 30 passed; not applicable: lock, frozen, antenna, levels
+
+``signoff lock`` in the repository, where the locked limits are, passed. The cell list reports of the stages from placement to the tree were not judged on this layout, because the 4-thread rebuild had replaced them.
 
 Before and after
 ----------------

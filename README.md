@@ -4,7 +4,7 @@ Nordend-SR is the example-based 2x luma super-resolution engine of an 8K TV pict
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The RTL is frozen at `7a8f163`. Synthesis gives 47,517 standard cells of 6,650 um2, and the outline derived from that area is a die of 193.968 x 149.04 um (28,909 um2, aspect 1.30), as `doc/specification.rst` sets out. The full-size layout is routed, repaired by the two-round hold ECO stage, filled and streamed to GDS, and the hand-off views are built from it. The third whole sign-off run on that layout ended in `SIGNOFF OPEN` with 29 checks passed, slack, DRC and LVS among them (`runs/10_third_signoff.rst`). One item is open: the RTL-to-netlist proof cannot pair 443 registers whose array words synthesis merged. The floorplan check of `make signoff` fails on the logic band utilization. Each open miss stands in `signoff/pending` with its figure.
+**Status: `SIGNOFF PASS` on the fourth sign-off layout, by a run of the command by hand.** The RTL is frozen at `7a8f163`. Since `0d0e33c` synthesis maps memories to registers before its coarse passes and gives 48,714 standard cells of 6,771 um2, and the outline derived from that area is a die of 196.56 x 151.20 um (29,720 um2, aspect 1.30), as `doc/specification.rst` sets out. The full-size layout is routed, repaired by the hold ECO stage, filled and streamed to GDS, and the hand-off views are built from it. `make signoff` built that layout from a fresh clone, but its sign-off step was stopped, and the sign-off command and the own checks were then run by hand on the layout, as `runs/11_fourth_signoff.rst` sets out. The command's second run there ended in `SIGNOFF PASS` with 30 checks passed (locked limits not beside that clone; `signoff lock` passes in the repository), and the own checks passed. Nothing stands in `signoff/pending`. The open items below are weaknesses that no check fails on.
 
 ## Targets and results
 
