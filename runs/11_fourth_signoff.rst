@@ -37,7 +37,17 @@ The ``lock`` item was not applicable in the clone, which has no locked limits be
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS nordend_sr: 30 passed; not applicable: lock, frozen, antenna, levels
 
-``signoff lock`` in the repository, where the locked limits are, passed. The cell list reports of the stages from placement to the tree were not judged on this layout, because the 4-thread rebuild had replaced them.
+``signoff lock`` in the repository, where the locked limits are, passed. The cell list reports of the stages from placement to the tree were not judged in this folder, because the 4-thread rebuild had replaced them; the second clone below judged them.
+
+Whole run from a second fresh clone
+-----------------------------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` then ran uninterrupted in a second fresh clone of ``acfa88b``, which has the same stage inputs; the committed files of ``eb8c8ac`` (hand-off views, no pending rows) were pulled into it before its sign-off step. Its build step passed after 8,205 s, and the final DEF, the logical netlist, the abstract and the SS and FF models equal those of the first build byte for byte. Every step passed: the cell lists of all eight stages (0 cells outside the list, SLVT at most 2.7%), the floorplan rules, scan shift on all eight chains, the reset X-state check, latency, the feed points, the clock report (the figures below) and the sign-off command, which wrote the same ``runs/signoff.csv``::
+
+   signoff: build passed (8205 s)
+   signoff: signoff passed (1095 s)
+       SIGNOFF PASS nordend_sr: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   9 passed, 0 failed
 
 Before and after
 ----------------

@@ -4,7 +4,7 @@ Nordend-SR is the example-based 2x luma super-resolution engine of an 8K TV pict
 
 ![Routed layout](doc/layout.png)
 
-**Status: `SIGNOFF PASS` on the fourth sign-off layout, by a run of the command by hand.** The RTL is frozen at `7a8f163`. Since `0d0e33c` synthesis maps memories to registers before its coarse passes and gives 48,714 standard cells of 6,771 um2, and the outline derived from that area is a die of 196.56 x 151.20 um (29,720 um2, aspect 1.30), as `doc/specification.rst` sets out. The full-size layout is routed, repaired by the hold ECO stage, filled and streamed to GDS, and the hand-off views are built from it. `make signoff` built that layout from a fresh clone, but its sign-off step was stopped, and the sign-off command and the own checks were then run by hand on the layout, as `runs/11_fourth_signoff.rst` sets out. The command's second run there ended in `SIGNOFF PASS` with 30 checks passed (locked limits not beside that clone; `signoff lock` passes in the repository), and the own checks passed. Nothing stands in `signoff/pending`. The open items below are weaknesses that no check fails on.
+**Status: `SIGNOFF PASS` on the fourth sign-off layout, from `make signoff` in a fresh clone.** The RTL is frozen at `7a8f163`. Since `0d0e33c` synthesis maps memories to registers before its coarse passes and gives 48,714 standard cells of 6,771 um2, and the outline derived from that area is a die of 196.56 x 151.20 um (29,720 um2, aspect 1.30), as `doc/specification.rst` sets out. The full-size layout is routed, repaired by the hold ECO stage, filled and streamed to GDS, and the hand-off views are built from it. `make signoff SIGNOFF_ARGS=--record THREADS=8` in a fresh clone built it in 8,205 s and passed every own check and the sign-off command, which ended in `SIGNOFF PASS` with 29 checks passed in both modes at SS, TT and FF (`runs/11_fourth_signoff.rst`). The locked limits are not beside a clone, so its `lock` item was not applicable; `signoff lock` passes in the repository. Nothing stands in `signoff/pending`. The open items below are weaknesses that no check fails on.
 
 ## Targets and results
 
@@ -68,4 +68,4 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 - The `reg_clk` tree lands 35.2 ps after the `core_clk` tree at FF with placement parasitics, as the tree stage aims, but 51.6 ps after it on the extracted final layout, against the plan's about 40 ps. Hold and setup between the clocks pass at every corner.
 - Mutant 22 of sign-off's draw (the line stores' read set reloaded at every column) survives. A k-induction proof that it cannot change an output was run outside the repository (`runs/04_mutants.rst`) and is not repeated in CI.
 - The first start of the reset X-state check on the fourth sign-off layout exited with status 1 and printed nothing; the same command line passed twice after it, and the cause was not found (`runs/11_fourth_signoff.rst`).
-- `.ci/run` took 1,253 s (21 minutes) in a fresh clone with an empty HOME on this machine, just over the 20-minute aim. Global and detailed placement take 937 s of it. A later fresh clone (`bc5a23f`) took 1,318 s at lower priority beside a layout build.
+- `.ci/run` took 1,253 s (21 minutes) in a fresh clone with an empty HOME on this machine, just over the 20-minute aim. Global and detailed placement take 937 s of it. Fresh clones of `bc5a23f` and `406b425` took 1,318 s and 1,399 s, run at lower priority beside a layout build.
