@@ -58,3 +58,10 @@ output_ns = [0.0, 1.035]
 [[goal]]
 figure = "bench_line_cycles"
 max = 4024
+
+# outline fixed at RTL freeze: 53% over the area left by the macros, their halos and the
+# monitor keep-out, 1.3 wide to 1 tall (196.56 x 151.20 um die)
+[[goal]]
+figure = "die_area_um2"
+min = 29700
+max = 29720
