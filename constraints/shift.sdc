@@ -19,10 +19,6 @@ foreach {from to} {core_clk reg_clk reg_clk core_clk} {
     set_clock_uncertainty -from $from -to $to -hold 28
 }
 
-# Hold scan_en high so that every scan flop takes SI and every clock gate is open,
-# which is the state of the whole shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -81,3 +77,11 @@ set_output_delay {*}$reg_outside -min 0 $axi_outputs
 
 set_input_delay {*}$reg_outside -max 941 [get_ports reg_rst_n]
 set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
+
+# Scan enable, both clocks
+# The tester changes scan_en only between 4 and 6 ns after a rising shift clock edge, in the middle of the cycle,
+# so the scan enable network is timed against both edges around it, for shift and for the capture cycle.
+set_input_delay {*}$core_outside -max 6000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 4000 [get_ports scan_en]
+set_input_delay {*}$reg_outside -max 6000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 4000 -add_delay [get_ports scan_en]

@@ -323,7 +323,7 @@ Modes
      - 0
    * - ``shift``
      - 100 MHz (10 ns) on both clock ports
-     - 1
+     - 1 while shifting, 0 for each capture cycle
 
 The block has full scan with eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), inserted by the flow. Chain 7 holds every ``reg_clk`` register and chains 0 to 6 hold the ``core_clk`` registers, balanced within 1% of each other, so no chain crosses a clock. The scan flops have only an inverting output, so a chain may invert its data, and the scan shift simulation accounts for it. Clock gates are the kit's integrated clock gates, whose test enable is ``scan_en``. The line stores are disabled while ``scan_en`` is high.
 
@@ -361,6 +361,8 @@ Every port is timed against the mean clock arrival at the registers. Inputs are 
      -
 
 The scan ports are given budgets in both modes. In ``func`` they carry no traffic and are held to half a period (``scan_in[6:0]`` and ``scan_out[6:0]`` 470 ps against ``core_clk``, ``scan_in[7]`` and ``scan_out[7]`` 941 ps against ``reg_clk``). In ``shift`` they have 2,000 ps of the 10 ns period in each direction, and the functional ports keep their ``func`` budgets.
+
+In ``shift`` the tester drives ``scan_en`` from a channel timed to the shift clocks, and changes it only between 4,000 and 6,000 ps after a rising edge, in the middle of the cycle. It goes low for the capture cycle and high again for the next shift. The ``shift`` constraints give it exactly that window against both clocks, so the enable's buffer tree to about 8,100 scan flops and the clock gates' test enables is timed for setup and hold, and the capture cycle at 100 MHz is timed as well as the shift. In ``func`` it is held at 0.
 
 Timing and cell list
 --------------------

@@ -56,6 +56,11 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [4.0, 6.0]
+
 # Functional ports during shift
 [[timing.port]]
 name = ["in_valid", "in_data*", "in_sof", "in_eol", "out_ready"]
