@@ -1,5 +1,6 @@
 # Floorplan and scan check
 
+import argparse
 import math
 import os
 import re
@@ -17,12 +18,18 @@ halo = 2.0
 channel_range = (6.5, 7.5)
 
 failures = []
+not_judged = []
 
 
 def report(name, figure, passed):
     print(f"check_floorplan: {name:<34s} {figure:<44s} {'PASS' if passed else 'FAIL'}")
     if not passed:
         failures.append(name)
+
+
+def report_not_judged(name, figure, reason):
+    print(f"check_floorplan: {name:<34s} {figure:<44s} NOT JUDGED, {reason}")
+    not_judged.append(name)
 
 
 def overlaps(first, second):
@@ -141,7 +148,11 @@ def check_keepout():
     report("keep-out position", f"centre ({center[0]:.2f}, {center[1]:.2f}), {offset:.2f} um off 1/3",
            offset < 0.5)
     inside = [inst.getName() for inst in block.getInsts() if overlaps(box_um(inst.getBBox()), keepout)]
-    report("keep-out cells", f"{len(inside)} instances inside", not inside)
+    if arguments.global_placement:
+        report_not_judged("keep-out cells", f"{len(inside)} instances inside",
+                          "global placement still overlaps blockages and only legalization clears them")
+    else:
+        report("keep-out cells", f"{len(inside)} instances inside", not inside)
     layers = sorted({obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
                      if overlaps(box_um(obstruction.getBBox()), keepout)
                      and area(box_um(obstruction.getBBox())) >= keepout_size**2 - 0.5})
@@ -369,13 +380,16 @@ def check_layers():
                top == "M9" and "M8" in layers)
 
 
-if len(sys.argv) != 2:
-    print("usage: openroad -python -exit scripts/check_floorplan.py PLACED_ODB")
-    sys.exit(2)
-database_path = sys.argv[1]
+parser = argparse.ArgumentParser(prog="openroad -python -exit scripts/check_floorplan.py")
+parser.add_argument("--global", dest="global_placement", action="store_true",
+                    help="the database is globally placed, so rules that need legal placement are left out")
+parser.add_argument("database", help="placed or final database")
+arguments = parser.parse_args()
+database_path = arguments.database
 stitch_report = os.path.join(os.path.dirname(database_path), "reports", "3_2_scan_chains.rpt")
 try:
-    print(f"check_floorplan: reading {database_path}")
+    print(f"check_floorplan: reading {database_path}"
+          + (" as a globally placed database" if arguments.global_placement else ""))
     if not os.path.exists(database_path):
         raise FileNotFoundError(database_path)
     tech_object = Tech()
@@ -402,4 +416,8 @@ except Exception:
 if failures:
     print(f"check_floorplan: FAIL {len(failures)} checks: {', '.join(failures)}")
     sys.exit(1)
-print("check_floorplan: PASS")
+if not_judged:
+    print(f"check_floorplan: PASS on a globally placed database, not judged: {', '.join(not_judged)} "
+          f"(make signoff judges every rule on the final database)")
+else:
+    print("check_floorplan: PASS")

@@ -20,23 +20,31 @@ verdict() {
 
 # Function checks run beside the flow
 run_step model python3 model/test_model.py
-verdict "$build/ci/signoff_function.txt" signoff run signoff/nordend_sr.toml \
-    --only lock,design,bench,coverage,mutants --out "$build/signoff_function" -j 6 \
-    > "$build/ci/function.log" 2>&1 &
+{
+    verdict "$build/ci/signoff_function.txt" signoff run signoff/nordend_sr.toml \
+        --only lock,design,bench,coverage,mutants --out "$build/signoff_function" -j 6
+    status=$?
+    echo "ci: function checks finished after $SECONDS s"
+    exit "$status"
+} > "$build/ci/function.log" 2>&1 &
 function_job=$!
 
-# Flow through global placement and its gate
+# Flow through global placement and its gate, then scan stitching
 run_step ci-place make BUILD="$build" THREADS="$threads" ci-place
+run_step stitch make BUILD="$build" THREADS="$threads" stitch
 
-# Legalized placement, then the floorplan, scan and constraint checks on it
-# The keep-out is judged after legalization, since global placement still overlaps blockages.
-run_step place make BUILD="$build" THREADS="$threads" place
-run_step check-floorplan make BUILD="$build" THREADS="$threads" check-floorplan
+# Floorplan, constraint and scan checks on the stitched database
+# Repair and detailed placement are left to make signoff, which runs these checks in full on the final
+# database. The floorplan check reports the keep-out cells as not judged here, because global placement
+# still overlaps blockages.
+stitched="$build/3_2_stitch.odb"
+run_step check-floorplan timeout 600 "${OPENROAD:-openroad}" -no_init -no_splash -threads "$threads" -exit \
+    -python scripts/check_floorplan.py --global "$stitched"
 run_step early verdict "$build/ci/early.txt" signoff run signoff/nordend_sr.toml \
-    --early "$build/3_4_place.odb" --out "$build/signoff_early" -j 4
+    --early "$stitched" --out "$build/signoff_early" -j 4
 run_step reset-xcheck make BUILD="$build" reset-xcheck
 run_step latency make BUILD="$build" latency
-run_step scan-shift make BUILD="$build" scan-shift
+run_step scan-shift make BUILD="$build" THREADS="$threads" CHECK_DB="$stitched" scan-shift
 
 # Collect the function checks
 collect_function() {
@@ -45,7 +53,9 @@ collect_function() {
     tail -n 30 "$build/ci/function.log"
     return "$status"
 }
+echo "ci: flow and its checks finished after $SECONDS s"
 run_step signoff-function collect_function
 grep -E "^(PASS|FAIL|OPEN)|figures|SIGNOFF" "$build/ci/function.log" | sed 's/^/    /'
+grep "^ci: function checks finished" "$build/ci/function.log"
 
 finish_steps

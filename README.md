@@ -41,7 +41,7 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its gate, `signoff run --early`, the floorplan and scan check, the reset X-state check, the latency check and the scan shift simulation |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its gate and scan stitching, then on the stitched database `signoff run --early`, the floorplan and scan check (all but the keep-out cell rule, which needs legal placement) and the scan shift simulation, and the reset X-state and latency checks |
 | `make synth` | restricted cell view and synthesis into `build/nordend_sr/1_synth.v` |
 | `make place` | floorplan, power grid, scan, placement and repair |
 | `make final` | clock trees, routing, the hold ECO, fill, final database and GDS (`build/nordend_sr/6_final.gds`) |
@@ -68,4 +68,4 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 - The `reg_clk` tree lands 35.2 ps after the `core_clk` tree at FF with placement parasitics, as the tree stage aims, but 51.6 ps after it on the extracted final layout, against the plan's about 40 ps. Hold and setup between the clocks pass at every corner.
 - Mutant 22 of sign-off's draw (the line stores' read set reloaded at every column) survives. A k-induction proof that it cannot change an output was run outside the repository (`runs/04_mutants.rst`) and is not repeated in CI.
 - The first start of the reset X-state check on the fourth sign-off layout exited with status 1 and printed nothing; the same command line passed twice after it, and the cause was not found (`runs/11_fourth_signoff.rst`).
-- `.ci/run` took 1,253 s (21 minutes) in a fresh clone with an empty HOME on this machine, just over the 20-minute aim. Global and detailed placement take 937 s of it. Fresh clones of `bc5a23f` and `406b425` took 1,318 s and 1,399 s, run at lower priority beside a layout build.
+- CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 858 s (14.3 minutes) in a fresh clone with an empty HOME, run at lower priority beside an 8-thread layout build, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
