@@ -33,11 +33,12 @@ all: place
 # Content stamps
 # A stamp holds the checksums of a stage's inputs and its settings, and is rewritten only when they change,
 # so a touched but unchanged input does not rebuild anything.
+# Each make writes its own temporary file, because two makes started together in one folder collided on one name.
 define stamp
 $(STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo "$(3)"; } > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
 # Restricted cell view
@@ -134,9 +135,12 @@ scan-shift: $(CHECK_DB)
 	$(RUN) $(PYTHON) scripts/scan_shift.py --odb $(CHECK_DB) --chains $(BUILD)/reports/3_2_scan_chains.rpt \
 	  --work $(BUILD)/scan_shift 2>&1 | tee $(LOGS)/scan_shift.log
 
+# The script locks its work folder and writes its own log once it holds it, so two runs take turns and neither
+# empties the other's files. timeout --foreground keeps it in make's process group, so that stopping make stops it,
+# and the script then ends its simulator and prints why it stopped.
 reset-xcheck: $(BUILD)/1_synth.v
-	$(RUN) $(PYTHON) scripts/reset_xcheck.py --netlist $< --work $(BUILD)/reset_xcheck 2>&1 \
-	  | tee $(LOGS)/reset_xcheck.log
+	mkdir -p $(LOGS) && /usr/bin/time -f "$@: %e s, %M kB peak" timeout --foreground $(TIME_LIMIT) $(PYTHON) \
+	  scripts/reset_xcheck.py --netlist $< --work $(BUILD)/reset_xcheck --log $(LOGS)/reset_xcheck.log 2>&1
 
 latency:
 	$(RUN) $(PYTHON) scripts/latency.py --design design.json --work $(BUILD)/latency 2>&1 \
