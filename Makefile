@@ -17,17 +17,18 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VIEW ?= $(BUILD)/view
 NETLIST ?= $(BUILD)/1_synth.v
 SDC_FUNC ?= constraints/func.sdc
+SDC_SHIFT ?= constraints/shift.sdc
 
 RTL = $(sort $(wildcard rtl/*.sv))
 
-export BUILD THREADS PLACE_DENSITY PLATFORM_DIR VIEW NETLIST SDC_FUNC
+export BUILD THREADS PLACE_DENSITY PLATFORM_DIR VIEW NETLIST SDC_FUNC SDC_SHIFT
 
 STAMPS = $(BUILD)/stamps
 LOGS = $(BUILD)/logs
 RUN = mkdir -p $(LOGS) $(BUILD)/reports && /usr/bin/time -f "$@: %e s, %M kB peak" timeout $(TIME_LIMIT) env
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all view synth floorplan pdn ir place stitch ci-place check-floorplan image scan-shift reset-xcheck latency clock-report power-sources ci signoff FORCE
+.PHONY: all view synth floorplan pdn ir place stitch ci-place check-floorplan image scan-shift reset-xcheck latency clock-report scan-enable-report power-sources ci signoff FORCE
 all: place
 
 # Content stamps
@@ -155,6 +156,14 @@ clock-report: $(BUILD)/6_final.odb
 	done
 
 # Bump feed points for the sign-off drop check
+# Scan enable slack in shift on the final layout, one corner a session
+scan-enable-report: $(BUILD)/6_final.odb
+	@rm -f $(BUILD)/reports/6_scan_enable.rpt $(LOGS)/scan_enable_report.log
+	for corner in SS FF; do \
+	  $(RUN) CORNER=$$corner INPUT_DB=$< INPUT_SPEF=$(BUILD)/6_final.spef $(OPENROAD_RUN) flow/scan_enable_report.tcl 2>&1 \
+	    | tee -a $(LOGS)/scan_enable_report.log | grep -E "^scan_en:|ERROR|Error|kB peak" | tee -a $(BUILD)/reports/6_scan_enable.rpt; \
+	done
+
 power-sources: $(BUILD)/6_final.odb
 	$(RUN) $(OPENROAD_RUN) -python flow/power_sources.py $< signoff/power_sources.toml 2>&1 \
 	  | tee $(LOGS)/power_sources.log | { grep -E "^power_sources:|kB peak" || true; }

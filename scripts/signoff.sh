@@ -72,6 +72,7 @@ check reset-xcheck make BUILD="$build" reset-xcheck
 check latency make BUILD="$build" latency
 check power-sources power_sources
 check clock-report make BUILD="$build" THREADS="$threads" clock-report
+check scan-enable make BUILD="$build" THREADS="$threads" scan-enable-report
 
 # Run the sign-off command in both modes at every corner
 check signoff verdict "$build/signoff_checks/signoff.txt" \
