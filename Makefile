@@ -179,3 +179,5 @@ signoff:
 FORCE:
 include flow/backend.mk
 include flow/handoff.mk
+
+include tests/formal/proof.mk
