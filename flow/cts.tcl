@@ -387,6 +387,7 @@ if {$step eq "repair"} {
   report_tns -max
   report_wns -min
   report_tns -min
+  puts "cts: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints miss before repair"
 
   # Repair setup at SS, then hold at FF with a margin for routing
   repair_timing -setup -repair_tns 100 -verbose
