@@ -46,8 +46,10 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 | `make place` | floorplan, power grid, scan, placement and repair |
 | `make final` | clock trees, routing, the hold ECO, fill, final database and GDS (`build/nordend_sr/6_final.gds`) |
 | `make handoff` | GDS, abstract LEF, timing models at SS, TT and FF, netlists, SPEF and mode SDCs in `build/nordend_sr/handoff/`, each read back and checked |
-| `make signoff` | everything above from the committed files, then the cell lists of every stage, the floorplan rules, scan shift, reset X-state, latency, the feed point comparison, the clock report and `signoff run` in both modes at every corner |
+| `make signoff` | everything above from the committed files, then the cell lists of every stage, the floorplan rules, scan shift, reset X-state, latency, the feed point comparison, the clock report, the scan enable report and `signoff run` in both modes at every corner |
 | `make clock-report` | insertion delays, the `reg_clk` offset, the line store lead, skew and the hold buffer count on the final layout with its parasitics, at SS and FF, into `build/nordend_sr/reports/6_clocks.rpt` |
+| `make scan-enable-report` | the least setup and hold slack of the paths from `scan_en` in `shift` on the final layout, at SS and FF, into `build/nordend_sr/reports/6_scan_enable.rpt` |
+| `make prove-mutants` | k-induction proofs that surviving mutants 22 and 23 cannot change an output, each followed by a patch that must give a counterexample (outside CI) |
 | `make picture` | `doc/layout.png` from the final database |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and layers |
 
@@ -66,6 +68,6 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 
 - Sign-off's RTL-to-netlist check passes, but 273 of its 25,606 compare points rest on 20,000 random cycles rather than a proof, and it compares with `scan_en` low only; in scan mode, the scan shift simulation checks only that each chain shifts.
 - The `reg_clk` tree lands 35.2 ps after the `core_clk` tree at FF with placement parasitics, as the tree stage aims, but 51.6 ps after it on the extracted final layout, against the plan's about 40 ps. Hold and setup between the clocks pass at every corner.
-- Mutant 22 of sign-off's draw (the line stores' read set reloaded at every column) survives. A k-induction proof that it cannot change an output was run outside the repository (`runs/04_mutants.rst`) and is not repeated in CI.
-- The first start of the reset X-state check on the fourth sign-off layout exited with status 1 and printed nothing; the same command line passed twice after it, and the cause was not found (`runs/11_fourth_signoff.rst`).
+- The reset X-state check's one failure on the fourth layout (status 1, no output) was not reproduced exactly. Three ways to it were found and fixed, overlapping starts on one work folder, a lost output reader and colliding stamp files (`runs/12_closure.rst`).
+- Mutants 22 and 23 of sign-off's draw survive. `make prove-mutants` proves that neither can change an output of its module, from one power-up state and with the line stores cut out, and it is not run in CI (`runs/04_mutants.rst`). Mutant 100 is argued, not proven.
 - CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 858 s (14.3 minutes) in a fresh clone with an empty HOME, run at lower priority beside an 8-thread layout build, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
