@@ -7,14 +7,18 @@ HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_RUN = $(RUN) INPUT_DB=$(BUILD)/6_final.odb INPUT_SPEF=$(BUILD)/6_final.spef
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/nordend_sr_$(corner).lib)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/nordend_sr,.lef .v _physical.v .spef .gds _func.sdc _shift.sdc) $(HANDOFF_LIBS)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/nordend_sr,.lef .v _physical.v .spef .gds _func.sdc _shift.sdc _pins.csv) \
+  $(HANDOFF_LIBS)
 
-# Read back the abstract and each model, then require the clock to output to fall from SS to TT to FF
+# Read back the abstract, the pin order view and each model, then require the clock to output to fall from SS to TT
+# to FF, and hand off the cell list reports of every stage with their generator
 handoff: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_WORK)
 	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "check: $$view is missing or empty"; exit 1; }; echo "check: $$(basename $$view) $$(stat -L -c %s $$view) bytes"; done
 	$(RUN) STEP=check_lef CHECK_LEF=$(HANDOFF)/nordend_sr.lef $(OPENROAD_RUN) flow/handoff.tcl 2>&1 \
 	  | tee $(LOGS)/handoff_check_lef.log | { grep -E "^check:|ERROR|kB peak" || true; }
+	$(PYTHON) flow/check_handoff.py pins $(HANDOFF)/nordend_sr.lef $(HANDOFF)/nordend_sr_pins.csv 2>&1 \
+	  | tee $(LOGS)/handoff_check_pins.log
 	@rm -f $(LOGS)/handoff_check_lib.log
 	for lib in $(HANDOFF_LIBS); do \
 	  $(RUN) STEP=check_lib CHECK_LEF=$(HANDOFF)/nordend_sr.lef CHECK_LIB=$$lib WORK=$(HANDOFF_WORK) \
@@ -24,6 +28,9 @@ handoff: $(HANDOFF_VIEWS)
 	  if (count++ && delay >= last) slower = 1; last = delay } \
 	  END { if (count != 3 || slower) { print "check: FAIL, clock to output does not fall from SS to TT to FF"; exit 1 } \
 	  print "check: clock to output falls from SS to TT to FF" }'
+	@rm -rf $(HANDOFF)/cells && mkdir -p $(HANDOFF)/cells
+	cp flow/cells.py $(wildcard $(BUILD)/reports/*_cells.md) $(HANDOFF)/cells/
+	$(PYTHON) flow/check_handoff.py cells $(HANDOFF)/cells 2>&1 | tee $(LOGS)/handoff_check_cells.log
 
 # Abstract, logical netlist and netlist with the physical cells
 $(HANDOFF)/nordend_sr.lef $(HANDOFF)/nordend_sr.v $(HANDOFF)/nordend_sr_physical.v &: $(BUILD)/6_final.odb flow/handoff.tcl
@@ -31,6 +38,13 @@ $(HANDOFF)/nordend_sr.lef $(HANDOFF)/nordend_sr.v $(HANDOFF)/nordend_sr_physical
 	$(HANDOFF_RUN) STEP=views OUTPUT_LEF=$(HANDOFF)/nordend_sr.lef OUTPUT_NETLIST=$(HANDOFF)/nordend_sr.v \
 	  OUTPUT_PHYSICAL=$(HANDOFF)/nordend_sr_physical.v $(OPENROAD_RUN) flow/handoff.tcl 2>&1 \
 	  | tee $(LOGS)/handoff_views.log | { grep -E "^handoff:|ERROR|kB peak" || true; }
+
+# Pin order view, each pin with its clock domain in the mode constraints
+$(HANDOFF)/nordend_sr_pins.csv: $(BUILD)/6_final.odb flow/pin_order.py $(SDC_FUNC) constraints/shift.sdc
+	@mkdir -p $(@D)
+	$(RUN) $(OPENROAD) -no_init -no_splash -threads 1 -exit -python flow/pin_order.py $(BUILD)/6_final.odb $@ \
+	  func=$(SDC_FUNC) shift=constraints/shift.sdc 2>&1 \
+	  | tee $(LOGS)/handoff_pins.log | { grep -E "^pin_order:|ERROR|kB peak" || true; }
 
 # Model constraints without port drivers and loads
 # write_timing_model counts the clock port's driving cell into every arc, so exactly these two lines are dropped.

@@ -117,3 +117,7 @@ built = "build/nordend_sr/handoff/nordend_sr.lef"
 [[rebuilt]]
 committed = "handoff/nordend_sr_*.lib"
 built = "build/nordend_sr/handoff/nordend_sr_*.lib"
+
+[[rebuilt]]
+committed = "handoff/nordend_sr_pins.csv"
+built = "build/nordend_sr/handoff/nordend_sr_pins.csv"
