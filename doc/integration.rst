@@ -65,8 +65,64 @@ The port timing assumes a ``BUFx4_ASAP7_75t_R`` driving every input and a 10 fF 
      - ``reg_clk``
      - 941
      -
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 470
+     - 470
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 941
+     - 941
 
-Pixel input pins are on the west edge and pixel output pins on the east edge, so two copies placed side by side can be chained. The AXI4-Lite, clock and reset pins are on the north edge over the register file, and the scan pins are on the south edge.
+In ``func`` the scan ports carry no traffic and ``scan_en`` is held at 0. In ``shift`` both clocks run at 10 ns and the scan ports have these budgets, while the functional ports keep theirs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External input delay (ps)
+     - External output delay (ps)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 0 to 2,000
+     - 0 to 2,000
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 0 to 2,000
+     - 0 to 2,000
+   * - ``scan_en``
+     - ``core_clk`` and ``reg_clk``
+     - 4,000 to 6,000
+     -
+
+The tester must drive ``scan_en`` from a channel timed to the shift clocks and change it only between 4,000 and 6,000 ps after a rising edge, in the middle of the cycle. It is high while the chains shift and low for the single capture cycle at 100 MHz, and the block's ``shift`` constraints time both. A DFT controller in the SoC that drives ``scan_en`` must keep the same window at the block's port.
+
+The pixel input port, with ``in_ready``, is on the west edge and the pixel output port, with ``out_ready``, is on the east edge, in the direction in which the data flows through the block. Each copy is fed by the SoC's strip splitter and feeds the output side on its own, and nothing chains the two copies. The pin sides let the splitter's bus reach each copy from the west and the output bus leave it to the east without crossing the block, and since both copies are placed in the same orientation, their pins lie in the same order. The AXI4-Lite, clock and reset pins are on the north edge over the register file, and the scan pins and ``scan_en`` are on the south edge.
+
+Pin order
+---------
+
+``handoff/nordend_sr_pins.csv`` gives every signal pin with its edge, its place in order along that edge, its layer, the centre of its shape and its clock domain. It is written from the final layout by ``flow/pin_order.py``, and ``make handoff`` checks it against the abstract LEF. Pins are numbered from west to east on the north and south edges and from south to north on the east and west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins in order
+   * - North
+     - M5
+     - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``, then the AXI4-Lite channels in the order AW, W, B, AR, R, each bus from bit 0 up
+   * - East
+     - M4
+     - ``out_valid``, ``out_sof``, ``out_eol``, ``out_data[0]`` to ``out_data[9]``, ``out_ready``
+   * - South
+     - M5
+     - ``scan_en``, then ``scan_in[n]`` and ``scan_out[n]`` for each chain from 0 to 7
+   * - West
+     - M4
+     - ``in_valid``, ``in_sof``, ``in_eol``, ``in_data[0]`` to ``in_data[9]``, ``in_ready``
 
 Power
 -----
@@ -100,6 +156,8 @@ Hand-off views
      - ``nordend_sr.spef``
    * - Constraints by mode
      - ``nordend_sr_func.sdc``, ``nordend_sr_shift.sdc``
+
+The parasitics come from one extraction with the platform's ``rcx_patterns.rules``. ASAP7 has one set of extraction rules, not a minimum and a maximum, and sign-off extracts every corner with that set, so one SPEF serves SS, TT and FF.
 
 The abstract blocks every layer from M1 to M9 over the whole block, with the signal pins on M4 and M5 at the edges and the supply pins on the M9 straps. You must place the block with its origin on a multiple of 8.64 um of the top level's track grid, because the pins are reachable only when they sit on the top level's tracks.
 
