@@ -132,10 +132,11 @@ if {$step eq "repair"} {
   global_connect
   estimate_parasitics -placement
 
-  # Buffer the inputs, then repair scan_en too
-  # Functional mode holds scan_en by case analysis, which hides its 8,000 loads from repair.
-  buffer_ports -inputs
+  # Buffer the inputs, scan_en included, then repair its tree too
+  # Functional mode holds scan_en by case analysis, which hides it from buffer_ports and its 8,000 loads from
+  # repair. Shift mode times it, so it needs its own port buffer like every other switching input.
   unset_case_analysis [get_ports scan_en]
+  buffer_ports -inputs
   repair_design
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 100
