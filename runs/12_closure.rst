@@ -72,3 +72,118 @@ CI to global placement
 ----------------------
 
 CI now builds the flow through global placement with its gate and scan stitching (commit ``58f47a0``). On the stitched database it runs ``signoff run --early`` (SDC, constrained endpoints, exceptions, and taps for the 51,739 of 51,939 cells on a row), the floorplan check and the scan shift simulation, beside the model tests, the function checks, the reset X-state check and the latency check. The floorplan check reports its keep-out cell rule as not judged there, because global placement still puts 19 instances inside the keep-out and only legalization clears them. Repair, detailed placement, legal placement and that rule are judged by ``make signoff`` on the final database. A fresh clone's ``.ci/run`` took 858 s with an empty ``HOME`` at ``nice -n 10`` beside an 8-thread layout build, against 1,253 to 1,399 s before. The flow sets that time, and the function checks ended after 252 s.
+
+Port buffer on ``scan_en``
+--------------------------
+
+Before the closing run, sign-off's timing groups were run alone on a layout of the flow as it then stood (``signoff run --only slack,clocks,electrical,sdc,constrained,exceptions``). Every check passed but ``electrical``, whose ``port_buffers`` item found ``scan_en`` meeting logic with no buffer. ``buffer_ports`` skips inputs under case analysis, and the flow read the function mode's constraints, which hold ``scan_en`` at 0. Now that ``shift`` times the port, it needs a buffer like every other switching input. The repair stage now lifts the case analysis before ``buffer_ports`` as well as before ``repair_design`` (commit ``f2897e3``). The layout changed from global placement on, so the hand-off views were built again from the same commit in the work tree at 8 threads and committed (``6ed3345``).
+
+The closing run
+---------------
+
+``make signoff SIGNOFF_ARGS="--record --release" THREADS=8`` ran with an empty ``HOME`` in a fresh clone of ``f2897e3``, with the locked limits beside it at ``../shared/lock``. Nothing else used its build folder. The views of ``6ed3345`` were pulled into the clone before its sign-off step, and the clone's own build gave the same abstract, timing models and pin view, and a final DEF equal byte for byte to the work tree's. The build step passed after 7,769 s and every own check passed, but the sign-off command stopped at once, because it takes ``--record`` and ``--release`` only in separate runs::
+
+   signoff: build passed (7769 s)
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` then ran in the same clone and build folder, with nothing changed. The build step found every stage up to date and only ran the hand-off checks again, and the own checks and the sign-off command ran in full. The ``HOME`` of this second start held the ``.klayout`` and ``.local`` folders that the first had made.
+
+Every step passed. The build step took 8 s, the floorplan rules gave a logic band of 55.6%, scan shift passed on all eight chains, the reset X-state check found 0 unknown outputs in 1,139 checks, and latency, the feed points, the clock report and the scan enable report passed. The sign-off command wrote ``runs/signoff.csv`` (committed as ``d2f8778``) and passed every check, the ``lock`` item and the outline goal included::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  size         2 of 2 items passed, 67 s
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  design       14 of 14 items passed, 93 s
+   PASS  bench        13 of 13 items passed, 115 s
+   PASS  equiv        6 of 6 items passed, 149 s
+   PASS  coverage     3 of 3 items passed, 170 s
+   PASS  electrical   13 of 13 items passed, 223 s
+   PASS  parasitics   3 of 3 items passed, 227 s
+   PASS  slack        36 of 36 items passed, 234 s
+   PASS  corners      11 of 11 items passed, 241 s
+   PASS  placement    4 of 4 items passed, 245 s
+   PASS  crossings    4 of 4 items passed, 262 s
+   PASS  grid         7 of 7 items passed, 306 s
+   PASS  lvs          7 of 7 items passed, 384 s
+   PASS  macros       7 of 7 items passed, 463 s
+   PASS  exceptions   3 of 3 items passed, 551 s
+   PASS  constrained  19 of 19 items passed, 552 s
+   PASS  clocks       16 of 16 items passed, 552 s
+   PASS  sdc          21 of 21 items passed, 552 s
+   PASS  routing      6 of 6 items passed, 674 s
+   PASS  gatesim      18 of 18 items passed, 732 s
+   PASS  power        4 of 4 items passed, 835 s
+   PASS  mutants      2 of 2 items passed, 971 s
+   PASS  drc          3 of 3 items passed, 995 s
+   PASS  ir           2 of 2 items passed, 1012 s
+   PASS  rtl          7 of 7 items passed, 1082 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 69 s
+   SIGNOFF PASS nordend_sr: 30 passed; not applicable: frozen, antenna, levels, record
+
+The own steps ended with ``10 passed, 0 failed`` after 1,517 s. ``make scan-enable-report`` gave these figures on the final layout::
+
+   scan_en: SS shift, 8097 register, 126 clock gate and 8 line store endpoints, setup slack 1465.5 ps, hold slack 4015.8 ps
+   scan_en: FF shift, 8097 register, 126 clock gate and 8 line store endpoints, setup slack 2176.4 ps, hold slack 3997.1 ps
+
+The least setup slack in ``shift`` runs from ``scan_en`` to the chip enable of line store 7. The ``rtl`` check left 227 of 25,606 compare points to its random runs, the bits 1 to 15 of ``score`` in all 15 ``sad_unit`` instances and bit 0 of ``input_width`` and ``pixel_width`` in ``config_shadow``. A run of that check alone on the layout built before the port buffer fix had left 273 points, which also took in bits of ``product_high``, ``product_low`` and ``total`` in ``blend_unit``.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off 4 (``runs/11_fourth_signoff.rst``)
+     - Closing run
+   * - setup slack, SS
+     - +10.2 ps
+     - +13.3 ps
+   * - hold slack, FF, TT and SS
+     - +2.27, +9.5, +20.3 ps
+     - +5.9, +14.7, +17.7 ps
+   * - ``scan_en`` paths timed
+     - none
+     - 8,231 endpoints, setup slack 1,465.5 ps at SS
+   * - timed endpoints
+     - 34,758
+     - 42,989
+   * - ``core_clk`` registers at SS, final layout
+     - 316.5 to 415.5 ps (99.0)
+     - 322.4 to 408.9 ps (86.5)
+   * - ``core_clk`` registers at FF, final layout
+     - 164.2 to 233.8 ps (69.6)
+     - 167.5 to 228.7 ps (61.2)
+   * - ``reg_clk`` offset, SS and FF
+     - 114.4, 51.6 ps
+     - 113.8, 51.8 ps
+   * - line store lead, SS and FF
+     - 136.6, 71.2 ps
+     - 137.1, 69.8 ps
+   * - hold buffers, final layout
+     - 1,131
+     - 1,234
+   * - instances after routing, fill aside
+     - 59,832
+     - 59,735
+   * - IR drop, VDD and VSS
+     - 1.35%, 1.65%
+     - 1.35%, 1.65%
+   * - power on the workload at TT (estimate)
+     - 76.5 mW
+     - 76.5 mW
+   * - ``rtl`` points on random cycles
+     - 273
+     - 227
+   * - CI in a fresh clone
+     - 1,253 to 1,399 s
+     - 858 s
+
+The narrower ``core_clk`` spread comes from a different placement after the port buffer change, not from a change to the tree stage. The hold buffers rose by 103 for the same reason.
+
+Not checked
+-----------
+
+The tree balancing pass was judged at the tree stage only and was not routed. The cause given for its extra hold buffers is not proven. The reset X-state check's original failure was not reproduced exactly.

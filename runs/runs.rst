@@ -182,3 +182,14 @@ Each row is one run of the flow. Slack is at SS with 5% OCV and the 28 ps setup 
      - 8,346
      - 59,832
      - ``11_fourth_signoff.rst``
+   * - sign-off 5 (closing, release 1.0)
+     - RTL ``7a8f163``, flow ``f2897e3``
+     - sign-off
+     - +13.3 (SS)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 8,163
+     - 59,735
+     - ``12_closure.rst``

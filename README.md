@@ -4,34 +4,34 @@ Nordend-SR is the example-based 2x luma super-resolution engine of an 8K TV pict
 
 ![Routed layout](doc/layout.png)
 
-**Status: `SIGNOFF PASS` on the fourth sign-off layout, from `make signoff` in a fresh clone.** The RTL is frozen at `7a8f163`. Since `0d0e33c` synthesis maps memories to registers before its coarse passes and gives 48,714 standard cells of 6,771 um2, and the outline derived from that area is a die of 196.56 x 151.20 um (29,720 um2, aspect 1.30), as `doc/specification.rst` sets out. The full-size layout is routed, repaired by the hold ECO stage, filled and streamed to GDS, and the hand-off views are built from it. `make signoff SIGNOFF_ARGS=--record THREADS=8` in a fresh clone built it in 8,205 s and passed every own check and the sign-off command, which ended in `SIGNOFF PASS` with 29 checks passed in both modes at SS, TT and FF (`runs/11_fourth_signoff.rst`). The locked limits are not beside a clone, so its `lock` item was not applicable; `signoff lock` passes in the repository. Nothing stands in `signoff/pending`. The open items below are weaknesses that no check fails on.
+**Status: `SIGNOFF PASS` on the closing sign-off layout, from `make signoff` in a fresh clone with the locked limits beside it.** The RTL is frozen at `7a8f163`. Synthesis gives 48,714 standard cells of 6,771 um2, and the outline derived from that area is a die of 196.56 x 151.20 um (29,720 um2, aspect 1.30), as `doc/specification.rst` sets out and the locked limits now require. The full-size layout is routed, repaired by the hold ECO stage, filled and streamed to GDS, and the hand-off views are built from it. In a fresh clone of `f2897e3`, the hand-off views of `6ed3345` pulled in before its sign-off step, `make signoff` built the layout in 7,769 s and passed every own check. Its first start passed `--record` and `--release` together, which the sign-off command refuses, so `make signoff SIGNOFF_ARGS=--record THREADS=8` ran again in the same clone on the same build and ended in `SIGNOFF PASS` with 30 checks passed in both modes at SS, TT and FF, the `lock` item included (`runs/12_closure.rst`). Nothing stands in `signoff/pending`. The open items below are weaknesses that no check fails on.
 
 ## Targets and results
 
-Figures come from the sign-off run `runs/11_fourth_signoff.rst` (sign-off 4) on the layout of RTL `7a8f163` and flow `bf227d2` unless the run column names another.
+Figures come from the closing sign-off run `runs/12_closure.rst` (sign-off 5) on the layout of RTL `7a8f163` and flow `f2897e3` unless the run column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941.176 ps | +10.2 ps | sign-off 4 |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +2.27 ps at FF, +9.5 ps at TT, +20.3 ps at SS | sign-off 4 |
-| Register clock | 531.25 MHz, synchronous divide-by-two | tree 35.2 ps later than `core_clk` at FF with placement parasitics, 51.6 ps on the final layout (114.4 ps at SS) | `make clock-report`, sign-off 4 |
-| Line store clock tap | at least 65 ps early at FF | 71.2 ps at FF, 136.6 ps at SS on the final layout (estimate) | `make clock-report`, sign-off 4 |
-| Port register skew | within sign-off's window | at most 17.6 ps on `core_clk` (window 47.1) and 7.3 ps on `reg_clk` (window 94.1), any corner | sign-off 4 |
-| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF; `sdc`, `constrained`, `exceptions` pass | sign-off 4 |
-| Throughput | at most 4,024 cycles per output line | 3,888 (`bench_line_cycles`) | sign-off 4 |
-| Latency, window column to pixel 2x+1 | at most 15 cycles | 13 on every odd pixel | `make latency`, sign-off 4 |
-| Cells outside the approved list | 0 at every stage | 0 at synthesis, placement, tree, routing, ECO and final | `make signoff` cell lists, sign-off 4 |
-| SLVT share | at most 32% | 2.7% of logic instances at most, any stage | `make signoff` cell lists, sign-off 4 |
-| Static IR drop, bump model, 3 mW per macro | at most 2% per rail | VDD 1.35%, VSS 1.65% | sign-off 4 |
-| Power | | 76.5 mW on the workload at TT (estimate, typical macro view) | sign-off 4 |
-| DRC and LVS | no marker beyond a stock block's | 0 judged DRC markers, LVS passes | sign-off 4 |
-| Starting utilization | 53% | logic band 53.5% at placement, 55.9% at the final stage (the check allows 60.9%) | `make check-floorplan`, sign-off 4 |
-| Outline | about 1.3 to 1 | 196.56 x 151.20 um die, 29,720 um2 (1.30) | `doc/specification.rst`, RTL freeze |
-| Size | about 48,000 instances | 48,714 standard cells at synthesis, 59,832 routed (1,131 hold buffers) | sign-off 4 |
-| Scan | full scan, 8 chains, 0 to 6 within 1% | 1,095 to 1,096 flops on 0 to 6, 419 on chain 7, every chain shifts on the final database | `make scan-shift`, sign-off 4 |
-| Reset | no control output unknown after reset | 0 unknown | `make reset-xcheck`, sign-off 4 |
-| Bench quality | 85% of 30 mutants, 70% of 20 control mutants, 90% coverage | 29/30 and 20/20; 99.1% of lines, 98.9% of branches | sign-off 4 |
-| RTL matches netlist | proof complete | sign-off's `rtl` check passes, but not as a full proof: 273 of 25,606 compare points rest on 20,000 random cycles, and scan mode is not compared (its notes) | sign-off 4 |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941.176 ps | +13.3 ps | sign-off 5 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +5.9 ps at FF, +14.7 ps at TT, +17.7 ps at SS | sign-off 5 |
+| Register clock | 531.25 MHz, synchronous divide-by-two | tree 35.3 ps later than `core_clk` at FF with placement parasitics, 51.8 ps on the final layout (113.8 ps at SS) | `make clock-report`, sign-off 5 |
+| Line store clock tap | at least 65 ps early at FF | 69.8 ps at FF, 137.1 ps at SS on the final layout (estimate) | `make clock-report`, sign-off 5 |
+| Port register skew | within sign-off's window | at most 17.0 ps on `core_clk` (window 47.1) and 6.6 ps on `reg_clk` (window 94.1) in `func`, and at most 42.2 ps over all 7,670 `core_clk` registers on the `scan_en` paths in `shift` (window 500), any corner | sign-off 5 |
+| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF, with `scan_en` timed in `shift` (setup slack 1,465.5 ps at SS, hold 3,997.1 ps at FF); `sdc`, `constrained`, `exceptions` pass | sign-off 5, `make scan-enable-report` |
+| Throughput | at most 4,024 cycles per output line | 3,888 (`bench_line_cycles`) | sign-off 5 |
+| Latency, window column to pixel 2x+1 | at most 15 cycles | 13 on every odd pixel | `make latency`, sign-off 5 |
+| Cells outside the approved list | 0 at every stage | 0 at synthesis, placement, tree, routing, ECO and final | `make signoff` cell lists, sign-off 5 |
+| SLVT share | at most 32% | 2.7% of logic instances at the final stage, 2.8% at most at any stage | `make signoff` cell lists, sign-off 5 |
+| Static IR drop, bump model, 3 mW per macro | at most 2% per rail | VDD 1.35%, VSS 1.65% | sign-off 5 |
+| Power | | 76.5 mW on the workload at TT (estimate, typical macro view) | sign-off 5 |
+| DRC and LVS | no marker beyond a stock block's | 0 judged DRC markers, LVS passes | sign-off 5 |
+| Starting utilization | 53% | logic band 55.6% at the final stage (the check allows 60.9%) | `make check-floorplan`, sign-off 5 |
+| Outline | 29,700 to 29,720 um2, about 1.3 to 1 | 196.56 x 151.20 um die, 29,720 um2 (1.30) | sign-off 5 goals |
+| Size | about 48,000 instances | 48,714 standard cells at synthesis, 59,735 routed, fill aside (1,234 hold buffers) | sign-off 5 |
+| Scan | full scan, 8 chains, 0 to 6 within 1% | 1,095 to 1,096 flops on 0 to 6, 419 on chain 7, every chain shifts on the final database | `make scan-shift`, sign-off 5 |
+| Reset | no control output unknown after reset | 0 unknown in 1,139 checks | `make reset-xcheck`, sign-off 5 |
+| Bench quality | 85% of 30 mutants, 70% of 20 control mutants, 90% coverage | 29/30 and 20/20; 99.1% of lines, 98.9% of branches | sign-off 5 |
+| RTL matches netlist | proof complete | sign-off's `rtl` check passes, but not as a full proof: 227 of 25,606 compare points rest on random cycles, and scan mode is not compared (its notes) | sign-off 5 |
 
 The line stores have only a typical timing view, so every figure on their paths is an estimate.
 
@@ -66,8 +66,16 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 
 ## Open items
 
-- Sign-off's RTL-to-netlist check passes, but 273 of its 25,606 compare points rest on 20,000 random cycles rather than a proof, and it compares with `scan_en` low only; in scan mode, the scan shift simulation checks only that each chain shifts.
-- The `reg_clk` tree lands 35.2 ps after the `core_clk` tree at FF with placement parasitics, as the tree stage aims, but 51.6 ps after it on the extracted final layout, against the plan's about 40 ps. Hold and setup between the clocks pass at every corner.
+- Sign-off's RTL-to-netlist check passes, but 227 of its 25,606 compare points rest on 64 random runs of 20,000 cycles rather than a proof, and it compares with `scan_en` low only; in scan mode, the scan shift simulation checks only that each chain shifts. The 227 points of the closing run are next-state functions of these registers, as the check lists them in its `points.txt`:
+
+  | Module (instances) | Register | Bits without proof |
+  |---|---|---|
+  | `sad_unit` (all 15, `u_pixel_pipeline.g_match[0..2].u_match_array.g_candidate[0..4].u_sad_unit`) | `score` | bits 1 to 15 in each, 225 |
+  | `config_shadow` (`u_config_shadow`) | `input_width`, `pixel_width` | bit 0 of each, 2 |
+
+  The check does not say why a point stays undecided, and the set moves with the netlist. On the layout built just before the closing run it left 273 points, the 16 `score` bits of every `sad_unit`, bits 5 to 15 of `product_high` and `product_low` and bits 3 to 11 of `total` in `blend_unit`, and the same two `config_shadow` bits.
+- The `reg_clk` tree lands 35.3 ps after the `core_clk` tree at FF with placement parasitics, as the tree stage aims, but 51.8 ps after it on the extracted final layout, against the plan's about 40 ps. Hold and setup between the clocks pass at every corner.
+- The ordinary `core_clk` registers arrive from 322.4 to 408.9 ps at SS and from 167.5 to 228.7 ps at FF on the final layout. A balancing pass at the end of the tree stage cut the spread there by 36% at SS and 56% at FF, but added 194 hold buffers and cost setup, so it was not carried into the flow (`runs/12_closure.rst`, `runs/12_tree_balance.patch`).
 - The reset X-state check's one failure on the fourth layout (status 1, no output) was not reproduced exactly. Three ways to it were found and fixed, overlapping starts on one work folder, a lost output reader and colliding stamp files (`runs/12_closure.rst`).
-- Mutants 22 and 23 of sign-off's draw survive. `make prove-mutants` proves that neither can change an output of its module, from one power-up state and with the line stores cut out, and it is not run in CI (`runs/04_mutants.rst`). Mutant 100 is argued, not proven.
+- Mutant 22 survives sign-off's draw in the closing run, and mutant 23 survived an earlier draw. `make prove-mutants` proves that neither can change an output of its module, from one power-up state and with the line stores cut out, and it is not run in CI (`runs/04_mutants.rst`). Mutant 100 is argued, not proven.
 - CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 858 s (14.3 minutes) in a fresh clone with an empty HOME, run at lower priority beside an 8-thread layout build, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
