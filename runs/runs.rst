@@ -190,6 +190,6 @@ Each row is one run of the flow. Slack is at SS with 5% OCV and the 28 ps setup 
      - +5.9 (FF)
      - 0
      - 0
-     - 8,163
+     - 8,300
      - 59,735
      - ``12_closure.rst``
