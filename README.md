@@ -4,7 +4,7 @@ Nordend-SR is the example-based 2x luma super-resolution engine of an 8K TV pict
 
 ![Routed layout](doc/layout.png)
 
-**Status: `SIGNOFF PASS` on the closing sign-off layout, from `make signoff` in a fresh clone with the locked limits beside it.** The RTL is frozen at `7a8f163`. Synthesis gives 48,714 standard cells of 6,771 um2, and the outline derived from that area is a die of 196.56 x 151.20 um (29,720 um2, aspect 1.30), as `doc/specification.rst` sets out and the locked limits now require. The full-size layout is routed, repaired by the hold ECO stage, filled and streamed to GDS, and the hand-off views are built from it. In a fresh clone of `f2897e3`, the hand-off views of `6ed3345` pulled in before its sign-off step, `make signoff` built the layout in 7,769 s and passed every own check. Its first start passed `--record` and `--release` together, which the sign-off command refuses, so `make signoff SIGNOFF_ARGS=--record THREADS=8` ran again in the same clone on the same build and ended in `SIGNOFF PASS` with 30 checks passed in both modes at SS, TT and FF, the `lock` item included (`runs/12_closure.rst`). Nothing stands in `signoff/pending`. The open items below are weaknesses that no check fails on.
+**Status: release 1.0, `SIGNOFF PASS` on the closing sign-off layout with the release bars, from `make signoff` in a clone with the locked limits beside it.** The RTL is frozen at `7a8f163`. Synthesis gives 48,714 standard cells of 6,771 um2, and the outline derived from that area is a die of 196.56 x 151.20 um (29,720 um2, aspect 1.30), as `doc/specification.rst` sets out and the locked limits now require. The full-size layout is routed, repaired by the hold ECO stage, filled and streamed to GDS, and the hand-off views are built from it. In a fresh clone of `f2897e3`, the hand-off views of `6ed3345` pulled in before its sign-off step, `make signoff` built the layout in 7,769 s and passed every own check. Its first start passed `--record` and `--release` together, which the sign-off command refuses, so `make signoff SIGNOFF_ARGS=--record THREADS=8` ran again in the same clone on the same build and ended in `SIGNOFF PASS` with 30 checks passed in both modes at SS, TT and FF, the `lock` item included (`runs/12_closure.rst`). Nothing stands in `signoff/pending`. The open items below are weaknesses that no check fails on.
 
 ## Targets and results
 
@@ -34,6 +34,23 @@ Figures come from the closing sign-off run `runs/12_closure.rst` (sign-off 5) on
 | RTL matches netlist | proof complete | sign-off's `rtl` check passes, but not as a full proof: 227 of 25,606 compare points rest on random cycles, and scan mode is not compared (its notes) | sign-off 5 |
 
 The line stores have only a typical timing view, so every figure on their paths is an estimate.
+
+## Release 1.0
+
+Release 1.0 is commit `d2f8778`, tagged `v1.0`: RTL `7a8f163`, flow `f2897e3`, the hand-off views of `6ed3345` and the record of the closing run. In the closing run's clone, `make signoff SIGNOFF_ARGS=--release THREADS=8` ran on that commit and ended in `SIGNOFF PASS` with 31 checks passed and nothing open (`runs/13_release_1_0.rst`). The build and sign-off inputs are those of the closing run `runs/12_closure.rst`, whose layout it judged again, and only the record that the closing run wrote had changed since.
+
+| View | File in `build/nordend_sr/handoff/` | For |
+|---|---|---|
+| Layout | `nordend_sr.gds` | the chip's GDS merge |
+| Abstract | `nordend_sr.lef`, also in `handoff/` | placement and routing at the top level |
+| Pin order | `nordend_sr_pins.csv`, also in `handoff/` | edge, order, layer, position and clock domain of every signal pin |
+| Timing models | `nordend_sr_SS.lib`, `nordend_sr_TT.lib`, `nordend_sr_FF.lib`, also in `handoff/` | timing the top level with the block as one cell |
+| Netlists | `nordend_sr.v`, `nordend_sr_physical.v` | flat timing, simulation and LVS at the top level |
+| Parasitics | `nordend_sr.spef` | flat timing at every corner, from ASAP7's one set of extraction rules |
+| Constraints | `nordend_sr_func.sdc`, `nordend_sr_shift.sdc` | flat timing with the netlist and parasitics |
+| Cell list | `cells/cells.py`, `cells/*_cells.md` | the approved list at every stage |
+
+`doc/integration.rst` says what the SoC must provide. The open items below are the weaknesses of the release that no check fails on.
 
 ## Using the repository
 
@@ -78,4 +95,4 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 - The ordinary `core_clk` registers arrive from 322.4 to 408.9 ps at SS and from 167.5 to 228.7 ps at FF on the final layout. A balancing pass at the end of the tree stage cut the spread there by 36% at SS and 56% at FF, but added 194 hold buffers and cost setup, so it was not carried into the flow (`runs/12_closure.rst`, `runs/12_tree_balance.patch`).
 - The reset X-state check's one failure on the fourth layout (status 1, no output) was not reproduced exactly. Three ways to it were found and fixed, overlapping starts on one work folder, a lost output reader and colliding stamp files (`runs/12_closure.rst`).
 - Mutant 22 survives sign-off's draw in the closing run, and mutant 23 survived an earlier draw. `make prove-mutants` proves that neither can change an output of its module, from one power-up state and with the line stores cut out, and it is not run in CI (`runs/04_mutants.rst`). Mutant 100 is argued, not proven.
-- CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 858 s (14.3 minutes) in a fresh clone with an empty HOME, run at lower priority beside an 8-thread layout build, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
+- CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 858 s (14.3 minutes) in a fresh clone with an empty HOME, run at lower priority beside an 8-thread layout build, and 871 s on `0eda69f` beside a sign-off run, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
