@@ -81,7 +81,7 @@ Before the closing run, sign-off's timing groups were run alone on a layout of t
 The closing run
 ---------------
 
-``make signoff SIGNOFF_ARGS="--record --release" THREADS=8`` ran with an empty ``HOME`` in a fresh clone of ``f2897e3``, with the locked limits beside it at ``../shared/lock``. Nothing else used its build folder. The views of ``6ed3345`` were pulled into the clone before its sign-off step, and the clone's own build gave the same abstract, timing models and pin view, and a final DEF equal byte for byte to the work tree's. The build step passed after 7,769 s and every own check passed, but the sign-off command stopped at once, because it takes ``--record`` and ``--release`` only in separate runs::
+``make signoff SIGNOFF_ARGS="--record --release" THREADS=8`` ran with an empty ``HOME`` in a fresh clone of ``f2897e3``, with the locked limits beside it. Nothing else used its build folder. The views of ``6ed3345`` were pulled into the clone before its sign-off step, and the clone's own build gave the same abstract, timing models and pin view, and a final DEF equal byte for byte to the work tree's. The build step passed after 7,769 s and every own check passed, but the sign-off command stopped at once, because it takes ``--record`` and ``--release`` only in separate runs::
 
    signoff: build passed (7769 s)
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
