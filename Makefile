@@ -53,10 +53,10 @@ $(VIEW)/manifest.sha256: $(STAMPS)/view.sum
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
-$(eval $(call stamp,synth,flow/synth.tcl design.json $(RTL) $(VIEW)/manifest.sha256,))
+$(eval $(call stamp,synth,flow/synth.tcl flow/adder_polarity.py flow/full_adder_map.v flow/full_adder_inverted_map.v design.json $(RTL) $(VIEW)/manifest.sha256,))
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
-	$(RUN) SYNTH_OUT=$(BUILD) CELL_VIEW=$(VIEW) $(YOSYS) -c flow/synth.tcl 2>&1 \
-	  | tee $(LOGS)/1_synth.log | { grep -E "^synth:|ERROR|kB peak" || true; }
+	$(RUN) SYNTH_OUT=$(BUILD) CELL_VIEW=$(VIEW) PYTHON=$(PYTHON) $(YOSYS) -c flow/synth.tcl 2>&1 \
+	  | tee $(LOGS)/1_synth.log | { grep -E "^(synth|adders):|ERROR|kB peak" || true; }
 	$(CELL_REPORT) $@ --stage synth --out $(BUILD)/reports/1_cells.md | grep -E "^cells: (PASS|FAIL)"
 
 # Floorplan, pins and taps

@@ -110,31 +110,30 @@ halo = 2.0
 channel = 7.02
 keepout = 14.0
 margin = 2.16
-aspect = 1.3
 row_height = 0.27
 site_width = 0.054
 row_length = 8 * macro_width + 4 * channel + halo
 row_depth = macro_height + halo
 channel_rows = 4 * (channel - 2 * halo) * macro_height
 
-# Size the core from the logic area
-# core = logic / util + macro row with halos + keep-out - channel rows that their own logic fills at util.
-# The die adds the margin all round and is 1.3 wide to 1 tall, which fixes the core height by a quadratic.
+# Keep the core frozen with the RTL
+# The outline was sized at RTL freeze from 6,771 um2 of synthesized cells, 53% over the free area, and is locked
+# with the pins. A smaller synthesis leaves the logic band below 53% instead of shrinking the block, so the sizing
+# rule now only guards that the logic still fits.
+core_width = 192.24
+core_height = 146.88
 channel_credit = min(channel_rows, channel_logic / utilization)
-core_area = logic_area / utilization + row_length * row_depth + keepout**2 - channel_credit
-linear = 2 * margin * (aspect - 1)
-core_height = (-linear + math.sqrt(linear**2 + 4 * aspect * core_area)) / (2 * aspect)
+needed = logic_area / utilization + row_length * row_depth + keepout**2 - channel_credit
 print(f"floorplan: free area {logic_area:.1f} / {utilization} = {logic_area / utilization:.1f} um2")
 print(f"floorplan: macro row {row_length:.2f} x {row_depth:.2f} um, keep-out {keepout**2:.0f} um2, "
       f"channel credit {channel_credit:.1f} of {channel_rows:.1f} um2")
-print(f"floorplan: core area {core_area:.1f} um2 before snapping")
-
-# Snap the core so that rows and M4 tracks meet at the macro row
-# A core height in steps of 2.16 um (8 rows, 45 M4 pitches) puts every macro pin on an M4 track.
-core_height = snap_up(core_height, 8 * row_height)
-core_width = snap_up(aspect * (core_height + 2 * margin) - 2 * margin, 8 * site_width)
-if core_width <= row_length:
-    fail(f"core width {core_width:.2f} leaves no west strip beside the macro row")
+print(f"floorplan: the logic needs {needed:.1f} um2 of core at {utilization:.0%}, "
+      f"the frozen core has {core_width * core_height:.1f} um2")
+if needed > core_width * core_height:
+    fail("the logic no longer fits the frozen core at the starting utilization")
+if abs(core_height / (8 * row_height) - round(core_height / (8 * row_height))) > 1e-6 \
+        or abs(core_width / (8 * site_width) - round(core_width / (8 * site_width))) > 1e-6:
+    fail("the frozen core is off the row and track grid")
 die = (0.0, 0.0, core_width + 2 * margin, core_height + 2 * margin)
 core = (margin, margin, margin + core_width, margin + core_height)
 print(f"floorplan: die {die[2]:.3f} x {die[3]:.3f} um (aspect {die[2] / die[3]:.3f}), "

@@ -58,9 +58,22 @@ opt -fast
 clockgate -pos ICGx2_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 yosys rename -enumerate -pattern clock_gate_% t:ICGx2_ASAP7_75t_R
 
+# Take the full adders out of the trees outside the SAD units
+# The mapper never picks FAx1, because it maps only single-output cells, so the adders are taken out first. The SAD
+# trees stay on MAJx2 and XNOR2x2: built from FAx1 they left the score paths 83 ps short after placement repair.
+extract_fa -fa * sad_unit* %d
+
+# Flatten before mapping
+# The mapper folds an inverter into the gate that reads it only inside one module, so the flop outputs that crossed
+# a module boundary each kept an inverter.
+flatten -separator /
+opt_clean -purge
+
 # Map flip-flops
-# Take LVT flops for their shorter clock-to-output. DFFHQx4 is on the dont_use list
-# because it has no scan twin, so every flop is a DFFHQN with an inverter behind it.
+# Take LVT flops for their shorter clock-to-output. DFFHQx4 is on the dont_use list because it has no scan twin,
+# so every flop is a DFFHQN and its value is inverted wherever the reading gate cannot take QN as it is.
+# A flop never stores the inverted value: the RTL-to-netlist proof pairs registers by name and value, and
+# rejected a netlist that did.
 set handle [open $view_dir/dont_use.txt]
 set dont_use {}
 foreach cell [read $handle] {
@@ -70,6 +83,23 @@ close $handle
 set flop_lib [glob $view_dir/lib/SS/asap7sc7p5t_SEQ_LVT_SS_*.lib]
 dfflibmap -prepare -liberty $flop_lib {*}$dont_use
 yosys rename -wire -suffix _reg t:\$_DFF*
+
+# Map the full adders onto FAx1
+# FAx1 inverts both outputs, and an adder whose neighbors give inverted values is moved onto inverted inputs.
+opt_clean
+write_json $out_dir/adders.json
+exec [setting PYTHON python3] flow/adder_polarity.py $out_dir/adders.json $out_dir/adders.txt >@ stdout
+set handle [open $out_dir/adders.txt]
+set moved [llength [split [string trim [read $handle]] \n]]
+close $handle
+select -set moved_adders -read $out_dir/adders.txt
+select -assert-count $moved @moved_adders
+techmap -max_iter 1 -map flow/full_adder_inverted_map.v @moved_adders
+techmap -map flow/full_adder_map.v t:\$fa
+simplemap
+opt_clean
+file delete $out_dir/adders.json
+
 dfflibmap -liberty $flop_lib {*}$dont_use
 opt
 
@@ -82,17 +112,13 @@ foreach lib $logic_libs {
 abc -D 941.176 {*}$abc_libs
 opt_clean -purge
 
-# Tie constants per module
+# Tie constants
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 splitnets
 opt_clean -purge
 
 # Name the remaining cells
 yosys rename -enumerate -pattern g% c:*
-
-# Flatten into the top
-flatten -separator /
-opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 
 # Report and write

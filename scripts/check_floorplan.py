@@ -13,6 +13,10 @@ core_clock_chains = 7
 utilization_target = 0.53
 # Placement, scan stitch and repair may add this much to the starting band utilization.
 utilization_growth = 0.15
+# The outline was sized at RTL freeze from this synthesized standard-cell area plus the scan flops' growth, so a
+# smaller synthesis starts the band below the target in proportion.
+sizing_cell_area = 6771.0
+scan_growth_area = 590.0
 keepout_size = 14.0
 halo = 2.0
 channel_range = (6.5, 7.5)
@@ -128,9 +132,29 @@ def check_utilization():
     whole = (cell_area + macro_area) / core_area
     band = band_area / rows if rows else float("nan")
     report("core utilization", f"{100 * whole:.1f}% (cells, taps and macros)", 0.0 < whole < 0.85)
+    synthesized = synthesized_cell_area()
+    start = utilization_target * (synthesized + scan_growth_area) / (sizing_cell_area + scan_growth_area)
+    report("synthesized cell area", f"{synthesized:.0f} um2 (outline sized from {sizing_cell_area:.0f} um2)",
+           0.0 < synthesized <= sizing_cell_area)
     limit = utilization_target * (1 + utilization_growth)
-    report("logic band utilization", f"{100 * band:.1f}% (target {100 * utilization_target:.0f}%, "
-           f"at most {100 * limit:.1f}%)", utilization_target - 0.02 <= band <= limit)
+    report("logic band utilization", f"{100 * band:.1f}% (start {100 * start:.1f}%, "
+           f"at most {100 * limit:.1f}%)", start - 0.02 <= band <= limit)
+
+
+def synthesized_cell_area():
+    folder = os.path.dirname(database_path)
+    with open(os.path.join(folder, "synth_stat.txt")) as handle:
+        text = handle.read()
+    chip = re.search(r"Chip area for module '\\nordend_sr': ([0-9.]+)", text)
+    macros = re.search(r"^\s+(\d+)\s+\S+\s+fakeram_256x128$", text, re.M)
+    liberty = [name for name in os.listdir(os.path.join(folder, "view", "lib", "SS")) if name.startswith("fakeram_256x128")]
+    if not chip or not macros or len(liberty) != 1:
+        raise ValueError("synth_stat.txt or the line store Liberty view could not be read")
+    with open(os.path.join(folder, "view", "lib", "SS", liberty[0])) as handle:
+        macro_area = re.search(r"^\s*area\s*:\s*([0-9.]+)", handle.read(), re.M)
+    if not macro_area:
+        raise ValueError("no area in the line store Liberty view")
+    return float(chip.group(1)) - int(macros.group(1)) * float(macro_area.group(1))
 
 
 def check_keepout():
