@@ -4,6 +4,8 @@
 
 # The hold margin of the ECO covers the change in the wires when every signal net is routed again
 ECO_HOLD_MARGIN ?= 10
+# The setup margin covers the same change for the paths that the ECO repairs at SS
+ECO_SETUP_MARGIN ?= 5
 
 CELL_REPORT = $(PYTHON) flow/cells.py report --view $(VIEW)
 
@@ -38,11 +40,11 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sum
 	  | tee $(LOGS)/5_2_route.log | { grep -E "^route:|^(wns|tns)|DRT-0199|ERROR|kB peak" || true; }
 	$(CELL_REPORT) $@ --stage route --out $(BUILD)/reports/5_2_cells.md | grep -E "^cells: (PASS|FAIL)"
 
-# Hold ECO on the routed database
+# Timing ECO on the routed database
 eco: $(BUILD)/5_3_eco.odb
-$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb flow/eco.tcl $(SDC_FUNC) $(VIEW)/manifest.sha256,$(THREADS) $(ECO_HOLD_MARGIN)))
+$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb flow/eco.tcl $(SDC_FUNC) $(VIEW)/manifest.sha256,$(THREADS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN)))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sum
-	$(RUN) INPUT_DB=$(BUILD)/5_2_route.odb OUTPUT_DB=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(OPENROAD_RUN) flow/eco.tcl 2>&1 \
+	$(RUN) INPUT_DB=$(BUILD)/5_2_route.odb OUTPUT_DB=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD_RUN) flow/eco.tcl 2>&1 \
 	  | tee $(LOGS)/5_3_eco.log | { grep -E "^eco:|^(wns|tns)|RSZ-0032|ERROR|kB peak" || true; }
 	$(CELL_REPORT) $@ --stage eco --out $(BUILD)/reports/5_3_cells.md | grep -E "^cells: (PASS|FAIL)"
 

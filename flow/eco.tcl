@@ -1,8 +1,9 @@
-# Nordend-SR hold ECO on the routed database
+# Nordend-SR timing ECO on the routed database
 
 set reports $::env(BUILD)/reports
 set_thread_count $::env(THREADS)
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN)}]
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN)}]
 
 read_db $::env(INPUT_DB)
 define_corners ss ff
@@ -75,14 +76,14 @@ report_checks -path_delay min -group_path_count 10 -corner ff
 report_checks -path_delay min -group_path_count 5 -corner ss
 utl::teeFileEnd
 
-# Repair hold with the extracted wires, keeping setup, and legalize only the new and resized cells
-proc repair_hold {margin} {
+# Repair with the extracted wires and legalize only the new and resized cells
+proc repair_and_legalize {args} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
-  repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+  repair_timing {*}$args -verbose
 
   set changed {}
   set locked {}
@@ -116,7 +117,11 @@ proc route_in_detail {} {
   }
 }
 
-set changed [repair_hold $hold_margin]
+# Repair setup, then hold keeping setup
+# The route stage's legalization and second global route after its repair can leave paths short at SS that
+# only the extracted wires show, so setup is repaired here before the hold round.
+set changed [repair_and_legalize -setup -setup_margin $setup_margin -repair_tns 100]
+incr changed [repair_and_legalize -hold -hold_margin $hold_margin -setup_margin 0]
 
 # Route every signal net again from new guides
 # An incremental detailed route on this database rerouted the nets over their old wires and left about
@@ -142,7 +147,7 @@ utl::teeFileBegin $reports/5_3_eco_rerouted.rpt
 report_eco "after the first round"
 utl::teeFileEnd
 global_route -start_incremental
-set changed_again [repair_hold 2]
+set changed_again [repair_and_legalize -hold -hold_margin 2 -setup_margin 0]
 global_route -end_incremental
 route_in_detail
 write_db $::env(OUTPUT_DB)
