@@ -117,11 +117,7 @@ proc route_in_detail {} {
   }
 }
 
-# Repair setup, then hold keeping setup
-# The route stage's legalization and second global route after its repair can leave paths short at SS that
-# only the extracted wires show, so setup is repaired here before the hold round.
-set changed [repair_and_legalize -setup -setup_margin $setup_margin -repair_tns 100]
-incr changed [repair_and_legalize -hold -hold_margin $hold_margin -setup_margin 0]
+set changed [repair_and_legalize -hold -hold_margin $hold_margin -setup_margin 0]
 
 # Route every signal net again from new guides
 # An incremental detailed route on this database rerouted the nets over their old wires and left about
@@ -140,6 +136,9 @@ route_in_detail
 
 # Repair again what the new wires left
 # Routing every net again moves the clock arrivals by up to about 25 ps, so a few scan hops miss hold again.
+# Setup is repaired here too, because the route stage's legalization and second global route after its repair
+# can leave paths short at SS that only the extracted wires show. Setup repair needs the global router's routes
+# for its buffering moves, and crashed in the first round, before any global route of this session.
 # This round stays in the routing session, where the global and detailed routers reroute only the changed nets
 # and the clock wires are kept.
 extract rerouted
@@ -147,7 +146,8 @@ utl::teeFileBegin $reports/5_3_eco_rerouted.rpt
 report_eco "after the first round"
 utl::teeFileEnd
 global_route -start_incremental
-set changed_again [repair_and_legalize -hold -hold_margin 2 -setup_margin 0]
+set changed_again [repair_and_legalize -setup -setup_margin $setup_margin -repair_tns 100]
+incr changed_again [repair_and_legalize -hold -hold_margin 2 -setup_margin 0]
 global_route -end_incremental
 route_in_detail
 write_db $::env(OUTPUT_DB)
