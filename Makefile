@@ -28,7 +28,7 @@ LOGS = $(BUILD)/logs
 RUN = mkdir -p $(LOGS) $(BUILD)/reports && /usr/bin/time -f "$@: %e s, %M kB peak" timeout $(TIME_LIMIT) env
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all view synth floorplan pdn ir place stitch ci-place check-floorplan image scan-shift reset-xcheck latency clock-report scan-enable-report power-sources ci signoff FORCE
+.PHONY: all view synth floorplan pdn ir place stitch ci-place check-floorplan image scan-shift reset-xcheck latency clock-report scan-enable-report hold-report power-sources ci signoff FORCE
 all: place
 
 # Content stamps
@@ -155,7 +155,11 @@ clock-report: $(BUILD)/6_final.odb
 	    | tee -a $(LOGS)/clock_report.log | grep -E "^clocks:|ERROR|kB peak" | tee -a $(BUILD)/reports/6_clocks.rpt; \
 	done
 
-# Bump feed points for the sign-off drop check
+# Hold buffers by endpoint and cause on the final layout at FF
+hold-report: $(BUILD)/6_final.odb
+	$(RUN) CORNER=FF INPUT_DB=$< INPUT_SPEF=$(BUILD)/6_final.spef $(OPENROAD_RUN) flow/hold_report.tcl 2>&1 \
+	  | tee $(LOGS)/hold_report.log | grep -E "^hold:|Error|ERROR|kB peak" | tee $(BUILD)/reports/6_hold.rpt
+
 # Scan enable slack in shift on the final layout, one corner a session
 scan-enable-report: $(BUILD)/6_final.odb
 	@rm -f $(BUILD)/reports/6_scan_enable.rpt $(LOGS)/scan_enable_report.log
@@ -164,6 +168,7 @@ scan-enable-report: $(BUILD)/6_final.odb
 	    | tee -a $(LOGS)/scan_enable_report.log | grep -E "^scan_en:|ERROR|Error|kB peak" | tee -a $(BUILD)/reports/6_scan_enable.rpt; \
 	done
 
+# Bump feed points for the sign-off drop check
 power-sources: $(BUILD)/6_final.odb
 	$(RUN) $(OPENROAD_RUN) -python flow/power_sources.py $< signoff/power_sources.toml 2>&1 \
 	  | tee $(LOGS)/power_sources.log | { grep -E "^power_sources:|kB peak" || true; }
