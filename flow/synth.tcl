@@ -112,8 +112,10 @@ foreach lib $logic_libs {
 abc -D 941.176 {*}$abc_libs
 opt_clean -purge
 
-# Tie constants
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+# Tie constants, one cell for each constant input
+# On the flat netlist a single tie cell drove every constant of the block, line store pins across the die
+# included, and its net reached 3.4 ns of slew, which the back end does not repair on a tie net.
+hilomap -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 splitnets
 opt_clean -purge
 
