@@ -194,23 +194,31 @@ Units
 
 ``CANDIDATE_COLUMNS`` is a parameter of the top. It accepts 5, 7 and 9. The plan asked for the value whose first synthesis came nearest 48,000 instances, and it is set to 5.
 
-.. list-table:: First synthesis (``flow/synth.tcl``, SS view, eight macros included)
+.. list-table:: Synthesis on the SS view, eight macros included
    :header-rows: 1
 
    * - ``CANDIDATE_COLUMNS``
-     - Cells
-     - Area (um2)
+     - First synthesis, cells
+     - First synthesis, area (um2)
+     - Release 1.1 synthesis, cells
+     - Release 1.1 synthesis, area (um2)
    * - 5
      - 47,433
      - 17,657
+     - 38,862
+     - 17,040
    * - 7
      - 55,469
      - 18,826
+     - 46,914
+     - 18,262
    * - 9
      - 63,845
      - 20,027
+     - 55,148
+     - 19,493
 
-Every flip-flop of the approved list has an inverting output only, so about 8,500 of the cells at 5 columns are inverters behind flip-flops.
+The release 1.1 synthesis keeps ``CANDIDATE_COLUMNS`` at 5. It flattens the design before mapping, so the inverter behind each flip-flop's inverting output is folded into the gate that reads it, and it builds the full adders outside the SAD units on ``FAx1``. About 3,800 inverters remain at 5 columns, against 8,500 before, and each constant input has a tie cell of its own.
 
 Line stores
 -----------
@@ -416,6 +424,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``7a8f163``. Since commit ``0d0e33c`` the synthesis script maps memories to registers before its coarse passes, because the RTL-to-netlist proof of sign-off found the registers of two merged array words under one name; the RTL itself did not change. Synthesis of the frozen RTL with that script gives 48,714 standard cells of 6,771 um2 (47,517 cells of 6,650 um2 before the script change), and the eight line stores add 11,008 um2 in their Liberty view. The outline follows from that area as derived above. The core is 192.24 x 146.88 um (28,236 um2) and the die is 196.56 x 151.20 um, which is 29,720 um2 at an aspect ratio of 1.30. This is the outline to fix in the limits. Any later RTL change needs a reason from a report, a review or a failing test, and that reason must be stated in its commit message.
+
+Release 1.1 recovers area in synthesis alone, with the RTL unchanged. Its synthesis gives 38,854 standard cells of 6,032 um2, and the outline stays as frozen, because it is locked with the pin view that the SoC floorplan uses. The logic band south of the macros therefore starts at 53% x (6,032 + 590) / (6,771 + 590) = 47.7%, and the spare room is left to routing and to the buffers of timing and hold repair. ``flow/floorplan.py`` now fixes the core at 192.24 x 146.88 um and only checks that the logic still fits it at 53%, and the floorplan check scales its lower band limit with the synthesized area in the same way.
 
 Power
 -----

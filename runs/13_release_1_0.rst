@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``d2f8778``, tagged ``v1.0``. It holds RTL ``7a8f163``, the flow of ``f2897e3``, the hand-off views of ``6ed3345`` and ``runs/signoff.csv`` as the closing run in ``runs/12_closure.rst`` wrote it.
+Release 1.0 is commit ``d2f8778``. It holds RTL ``7a8f163``, the flow of ``f2897e3``, the hand-off views of ``6ed3345`` and ``runs/signoff.csv`` as the closing run in ``runs/12_closure.rst`` wrote it.
 
 The release run
 ---------------

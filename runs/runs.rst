@@ -193,3 +193,80 @@ Each row is one run of the flow. Slack is at SS with 5% OCV and the 28 ps setup 
      - 8,300
      - 59,735
      - ``12_closure.rst``
+   * - synth A (flatten first)
+     - trial script on ``7a8f163``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,327
+     - 44,312
+     - ``14_area_recovery.rst``
+   * - synth H (all adders on ``FAx1``)
+     - trial script on ``7a8f163``
+     - setup repair after global placement
+     - -83.3
+     - -2,019.7
+     - 
+     - 
+     - 
+     - 5,637
+     - 37,851
+     - ``14_area_recovery.rst``
+   * - synth J C=5
+     - ``5b8252d``
+     - setup repair after global placement
+     - +0.1
+     - 0
+     - 
+     - 
+     - 
+     - 5,798
+     - 38,697
+     - ``14_area_recovery.rst``
+   * - layout J
+     - ``ad5e505``
+     - ECO, fill, GDS
+     - +11.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 7,574
+     - 49,913
+     - ``14_area_recovery.rst``
+   * - synth C=5 (release 1.1)
+     - ``9491cad``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,804
+     - 38,854
+     - ``14_area_recovery.rst``
+   * - synth C=7
+     - ``9491cad``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,026
+     - 46,906
+     - ``14_area_recovery.rst``
+   * - synth C=9
+     - ``9491cad``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,257
+     - 55,140
+     - ``14_area_recovery.rst``
