@@ -4,7 +4,7 @@ Nordend-SR is the example-based 2x luma super-resolution engine of an 8K TV pict
 
 ![Routed layout](doc/layout.png)
 
-**Status: release 1.0, `SIGNOFF PASS` on the closing sign-off layout with the release bars, from `make signoff` in a clone with the locked limits beside it.** The RTL is frozen at `7a8f163`. Synthesis gives 48,714 standard cells of 6,771 um2, and the outline derived from that area is a die of 196.56 x 151.20 um (29,720 um2, aspect 1.30), as `doc/specification.rst` sets out and the locked limits now require. The full-size layout is routed, repaired by the hold ECO stage, filled and streamed to GDS, and the hand-off views are built from it. In a fresh clone of `f2897e3`, the hand-off views of `6ed3345` pulled in before its sign-off step, `make signoff` built the layout in 7,769 s and passed every own check. Its first start passed `--record` and `--release` together, which the sign-off command refuses, so `make signoff SIGNOFF_ARGS=--record THREADS=8` ran again in the same clone on the same build and ended in `SIGNOFF PASS` with 30 checks passed in both modes at SS, TT and FF, the `lock` item included (`runs/12_closure.rst`). Nothing stands in `signoff/pending`. The open items below are weaknesses that no check fails on.
+**Status: release 1.0 (`d2f8778`) is signed off, and its figures fill the targets table below. The flow on this branch builds the release 1.1 candidate, whose closing run has not ended.** The RTL is frozen at `7a8f163`. Release 1.0's synthesis gave 48,714 standard cells of 6,771 um2, and the outline derived from that area, a die of 196.56 x 151.20 um (29,720 um2, aspect 1.30), is fixed in the locked limits, as `doc/specification.rst` sets out. The 1.1 synthesis gives 38,854 cells of 6,032 um2 in the same outline (`runs/14_area_recovery.rst`). Release 1.0 passed `signoff` with the release bars from `make signoff` in a clone with the locked limits beside it (`runs/12_closure.rst`, `runs/13_release_1_0.rst`). Nothing stands in `signoff/pending`. The open items below are weaknesses that no check fails on.
 
 ## Targets and results
 
@@ -35,9 +35,17 @@ Figures come from the closing sign-off run `runs/12_closure.rst` (sign-off 5) on
 
 The line stores have only a typical timing view, so every figure on their paths is an estimate.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `d2f8778`, tagged `v1.0`: RTL `7a8f163`, flow `f2897e3`, the hand-off views of `6ed3345` and the record of the closing run. In the closing run's clone, `make signoff SIGNOFF_ARGS=--release THREADS=8` ran on that commit and ended in `SIGNOFF PASS` with 31 checks passed and nothing open (`runs/13_release_1_0.rst`). The build and sign-off inputs are those of the closing run `runs/12_closure.rst`, whose layout it judged again, and only the record that the closing run wrote had changed since.
+| Release | Commit | RTL | Flow | Hand-off views | Runs |
+|---|---|---|---|---|---|
+| 1.0 | `d2f8778` | `7a8f163` | `f2897e3` | `6ed3345` | sign-off 5 (`runs/12_closure.rst`), release run (`runs/13_release_1_0.rst`) |
+
+Release 1.1 keeps the RTL, the outline, the pins, the macros and the power grid of release 1.0, and recovers area in synthesis: 38,854 standard cells of 6,032 um2 at synthesis against 48,714 of 6,771. Its closing run has not ended yet, so it is not a release, and the figures above are still those of release 1.0. `runs/14_area_recovery.rst` records the work so far.
+
+To rebuild release 1.0, clone the repository, check out `d2f8778`, and run `make signoff THREADS=8` with the locked limits beside the checkout, where `signoff lock` looks for them. That commit's flow, limits and views rebuild and judge the 1.0 layout, and its `README.md` gives the figures to compare.
+
+The views of the release are built into `build/nordend_sr/handoff/`:
 
 | View | File in `build/nordend_sr/handoff/` | For |
 |---|---|---|
@@ -65,6 +73,7 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 | `make handoff` | GDS, abstract LEF, timing models at SS, TT and FF, netlists, SPEF and mode SDCs in `build/nordend_sr/handoff/`, each read back and checked |
 | `make signoff` | everything above from the committed files, then the cell lists of every stage, the floorplan rules, scan shift, reset X-state, latency, the feed point comparison, the clock report, the scan enable report and `signoff run` in both modes at every corner |
 | `make clock-report` | insertion delays, the `reg_clk` offset, the line store lead, skew and the hold buffer count on the final layout with its parasitics, at SS and FF, into `build/nordend_sr/reports/6_clocks.rpt` |
+| `make hold-report` | every hold buffer of the final layout by the pin it drives and by cause, with an estimate of those that only the `core_clk` skew needs, at FF, into `build/nordend_sr/reports/6_hold.rpt` |
 | `make scan-enable-report` | the least setup and hold slack of the paths from `scan_en` in `shift` on the final layout, at SS and FF, into `build/nordend_sr/reports/6_scan_enable.rpt` |
 | `make prove-mutants` | k-induction proofs that surviving mutants 22 and 23 cannot change an output, each followed by a patch that must give a counterexample (outside CI) |
 | `make picture` | `doc/layout.png` from the final database |
@@ -93,6 +102,7 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
   The check does not say why a point stays undecided, and the set moves with the netlist. On the layout built just before the closing run it left 273 points, the 16 `score` bits of every `sad_unit`, bits 5 to 15 of `product_high` and `product_low` and bits 3 to 11 of `total` in `blend_unit`, and the same two `config_shadow` bits.
 - The `reg_clk` tree lands 35.3 ps after the `core_clk` tree at FF with placement parasitics, as the tree stage aims, but 51.8 ps after it on the extracted final layout, against the plan's about 40 ps. Hold and setup between the clocks pass at every corner.
 - The ordinary `core_clk` registers arrive from 322.4 to 408.9 ps at SS and from 167.5 to 228.7 ps at FF on the final layout. A balancing pass at the end of the tree stage cut the spread there by 36% at SS and 56% at FF, but added 194 hold buffers and cost setup, so it was not carried into the flow (`runs/12_closure.rst`, `runs/12_tree_balance.patch`).
+- No hold buffer has yet been removed at its cause. `make hold-report` on release 1.0 puts 581 of its 1,234 hold buffers on scan chain hops with no logic, all with the capture clock later than the launch clock, 107 on paths between `core_clk` and `reg_clk`, and 546 on skew within `core_clk`. It estimates that 214 exist only because of the `core_clk` register spread, and that 727 would not be needed at FF with the clocks as they are, because the tree stage repairs hold on placement parasitics with a 10 ps margin. A chain order that follows the clock arrivals, a tree change or a smaller tree-stage margin has not been tried (`runs/14_area_recovery.rst`).
 - The reset X-state check's one failure on the fourth layout (status 1, no output) was not reproduced exactly. Three ways to it were found and fixed, overlapping starts on one work folder, a lost output reader and colliding stamp files (`runs/12_closure.rst`).
 - Mutant 22 survives sign-off's draw in the closing run, and mutant 23 survived an earlier draw. `make prove-mutants` proves that neither can change an output of its module, from one power-up state and with the line stores cut out, and it is not run in CI (`runs/04_mutants.rst`). Mutant 100 is argued, not proven.
 - CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 858 s (14.3 minutes) in a fresh clone with an empty HOME, run at lower priority beside an 8-thread layout build, and 871 s on `0eda69f` beside a sign-off run, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
