@@ -10,32 +10,32 @@ Clocks
 
 The SoC must keep the skew between the two clock ports within 20 ps at every corner. The block's constraints add this figure to the uncertainty between the clocks (48 ps for setup, 28 ps for hold). A larger skew can break hold on the status paths from the core domain to the register domain.
 
-.. list-table:: Clock tree figures of the release 1.0 layout
+.. list-table:: Clock tree figures of the release 1.1 layout
    :header-rows: 1
 
    * - Figure
      - SS (ps)
      - FF (ps)
    * - ``core_clk`` to registers, mean
-     - 365.0
-     - 191.9
+     - 372.2
+     - 196.4
    * - ``core_clk`` to registers, least to greatest
-     - 322.4 to 408.9
-     - 167.5 to 228.7
+     - 334.1 to 410.0
+     - 176.0 to 219.6
    * - ``core_clk`` to the line store clock pins, mean
-     - 230.5
-     - 118.9
+     - 219.0
+     - 117.6
    * - ``reg_clk`` to registers, mean
-     - 478.9
-     - 243.8
+     - 482.1
+     - 245.4
    * - ``reg_clk`` offset, mean ``reg_clk`` less mean ``core_clk``
-     - 113.8
-     - 51.8
+     - 109.8
+     - 49.0
    * - line store lead, least of the eight macros
-     - 137.1
-     - 69.8
+     - 158.2
+     - 78.2
 
-The figures come from the final layout of release 1.0 (``runs/12_closure.rst``), timed by ``make clock-report`` in the closing run with its extracted parasitics and the function mode's constraints, and they change with every layout. The line store figures rest on the macros' typical-only view and are estimates. The ``reg_clk`` tree is built later than the ``core_clk`` tree on purpose, so that the configuration paths meet hold, and the line stores are clocked early so that their inputs meet the macros' hold requirement. The 20 ps limit on the skew between the two clock ports is the SoC's, and the block's constraints carry it as stated above.
+The figures come from the final layout of release 1.1 (``runs/14_area_recovery.rst``), timed by ``make clock-report`` in its closing run with its extracted parasitics and the function mode's constraints, and they change with every layout. The line store figures rest on the macros' typical-only view and are estimates. The ``reg_clk`` tree is built later than the ``core_clk`` tree on purpose, so that the configuration paths meet hold, and the line stores are clocked early so that their inputs meet the macros' hold requirement. The 20 ps limit on the skew between the two clock ports is the SoC's, and the block's constraints carry it as stated above.
 
 Resets
 ------

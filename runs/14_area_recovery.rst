@@ -193,6 +193,38 @@ On the release 1.0 layout:
 
 Of the 951 buffers on ``core_clk`` paths, 214 would not be needed at zero skew (165 between registers, 49 from input ports), so they exist only because of the ``core_clk`` register spread. 727 would not be needed at FF even as the clocks are now, 231 of them behind line store outputs. Those were inserted in the tree stage (881 of the 1,234), where hold is repaired on placement parasitics with a 10 ps margin, and routing then moved the arrivals. The report judges function mode at FF only, so a buffer that it finds unneeded may still serve hold at SS or TT or in the shift mode.
 
+On the release 1.1 layout the count rose to 1,683, of which the tree stage added 1,391, against 881 in release 1.0 and 788 on the layout before the tie cell fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Release 1.0
+     - Before the tie cell fix
+     - Release 1.1
+   * - hold buffers
+     - 1,234
+     - 1,024
+     - 1,683
+   * - scan input, functional ``D``, gate input, several
+     - 341, 321, 550, 22
+     - 242, 257, 507, 18
+     - 233, 541, 891, 18
+   * - scan chain hop, ``reg_clk`` offset, skew within ``core_clk``
+     - 581, 107, 546
+     - 362, 84, 578
+     - 632, 542, 509
+   * - needed only because of the ``core_clk`` spread (estimate)
+     - 214
+     - 214
+     - 164
+   * - not needed at FF as the clocks are (estimate)
+     - 727
+     - 524
+     - 802
+
+The rise is on the paths from ``reg_clk`` to ``core_clk``, 469 buffers, where release 1.0 had 70. Those paths meet hold through the ``reg_clk`` offset, against the 28 ps hold uncertainty between the clocks. The tree stage aims the offset at 40 ps at FF, to within half a root delay buffer, and its report after repair gave 36.0 ps with placement parasitics, against 46.9 ps on the layout before the tie cell fix. A larger target for the offset is the fix at the cause, and it was not tried.
+
 Setup after routing
 -------------------
 
@@ -216,3 +248,125 @@ Sign-off's groups run on that layout in the work tree (``signoff run --out build
            fail slew/func/SS: 21 pins over; worst u_pixel_pipeline/u_upscaler/g_dot[2].partial[3][24]_reg/D 3.424 ns (at most 0.32), ...
 
 All 21 pins hang on one net, ``u_axi_lite_regs/read_value[0]``, driven by the only ``TIELOx1`` of the block. Synthesis ran ``hilomap -singleton``, which gave one tie cell to each module before and one to the whole block once the design was flattened before mapping, and that net reached the upper write data bits of all eight line stores and ten upscaler registers. The back end does not buffer tie nets. Synthesis now gives each constant input a tie cell of its own, 177 in all (commit ``9491cad``), and the closing run was started again from a fresh clone of that commit.
+
+Power by group
+--------------
+
+``scripts/power_groups.py`` tabulates the power groups that sign-off's ``power`` check reports for the workload at TT, with the extracted parasitics and the typical-only line store view, so every figure is an estimate. Release 1.0 is its release run's report, release 1.1 its closing run's::
+
+   power_groups:                               1.0           1.1
+   power_groups: clock network             7.06 mW       6.62 mW
+   power_groups: registers                 9.48 mW      10.10 mW
+   power_groups: combinational logic      12.11 mW       9.98 mW
+   power_groups: line stores              47.90 mW      47.90 mW
+   power_groups: total                    76.54 mW      74.60 mW
+
+The combinational logic draws 2.13 mW (17.6%) less and the clock network 0.43 mW less. The registers draw 0.62 mW more, which was not analysed.
+
+The closing run
+---------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` ran uninterrupted with an empty ``HOME`` in a fresh clone of ``9491cad``, with the locked files beside it and nothing else using its build folder. The build step passed after 7,116 s. Its hand-off timing models differed from the committed ones, so they were committed (``8f2d7a7``) and pulled into the clone during its own checks, before its sign-off step; the abstract and the pin view were unchanged. Every own check passed, with a logic band of 51.2%, all eight chains shifting, 0 unknown outputs in 1,139 reset checks and a latency of 13 cycles. The sign-off command wrote ``runs/signoff.csv`` (committed as ``94ffd69``) and passed 30 checks, the ``lock`` item and the outline goal included::
+
+   signoff: build passed (7116 s)
+   signoff: signoff passed (995 s)
+   PASS  electrical   13 of 13 items passed, 161 s
+   PASS  slack        36 of 36 items passed, 164 s
+   PASS  lvs          7 of 7 items passed, 311 s
+   PASS  rtl          7 of 7 items passed, 904 s
+   PASS  drc          3 of 3 items passed, 909 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nordend_sr: 30 passed; not applicable: frozen, antenna, levels, record
+
+The release run
+---------------
+
+The sign-off command takes ``--record`` and ``--release`` only in separate runs. After ``94ffd69`` was pulled into the closing run's clone, ``make signoff SIGNOFF_ARGS=--release THREADS=8`` ran there with the locked files beside it. Only ``runs/signoff.csv`` had changed among the inputs of the build and of sign-off, so every stage was up to date and the run judged the closing run's layout again. It was not a second fresh clone. Every own step passed, and the sign-off command, with the release bars and nothing open, passed 31 checks, the ``record`` check included, which compared the figures with the closing run's record::
+
+   signoff: build passed (7 s)
+   signoff: floorplan passed (23 s)
+   signoff: scan-shift passed (115 s)
+   signoff: clock-report passed (84 s)
+   signoff: scan-enable passed (86 s)
+   signoff: signoff passed (1060 s)
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS nordend_sr: 31 passed; not applicable: frozen, antenna, levels
+
+Its report gives ``release`` as true. Release 1.1 is commit ``94ffd69``: RTL ``7a8f163``, the flow of ``9491cad``, the hand-off views of ``8f2d7a7`` and the closing run's record.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - cells at synthesis
+     - 48,714
+     - 38,854
+   * - standard-cell area at synthesis
+     - 6,771 um2
+     - 6,032 um2
+   * - ``INVx1`` at synthesis
+     - 8,499
+     - 3,763
+   * - ``FAx1`` at synthesis
+     - 0
+     - 2,231
+   * - instances after routing, fill aside
+     - 59,735
+     - 50,639
+   * - hold buffers
+     - 1,234
+     - 1,683
+   * - logic band at the final stage
+     - 55.6%
+     - 51.2%
+   * - setup slack, SS, TT and FF
+     - +13.3, +155.1, +213.6 ps
+     - +16.5, +174.6, +235.1 ps
+   * - hold slack, FF, TT and SS
+     - +5.9, +14.7, +17.7 ps
+     - +4.2, +14.2, +23.4 ps
+   * - power on the workload at TT (estimate)
+     - 76.5 mW
+     - 74.6 mW
+   * - clock network, registers, combinational logic, line stores
+     - 7.06, 9.48, 12.11, 47.90 mW
+     - 6.62, 10.10, 9.98, 47.90 mW
+   * - IR drop, VDD and VSS
+     - 1.35%, 1.65%
+     - 1.54%, 1.57%
+   * - SLVT share at the final stage
+     - 2.7%
+     - 4.7%
+   * - ``core_clk`` registers at SS and FF, final layout
+     - 322.4 to 408.9 ps, 167.5 to 228.7 ps
+     - 334.1 to 410.0 ps, 176.0 to 219.6 ps
+   * - ``reg_clk`` offset, SS and FF
+     - 113.8, 51.8 ps
+     - 109.8, 49.0 ps
+   * - line store lead, SS and FF
+     - 137.1, 69.8 ps
+     - 158.2, 78.2 ps
+   * - ``scan_en`` in ``shift``, setup at SS and hold at FF
+     - 1,465.5, 3,997.1 ps
+     - 1,185.2, 3,990.9 ps
+   * - ``rtl`` points on random cycles
+     - 227
+     - 227
+
+Aims
+----
+
+The synthesis aims are met: 9,860 fewer cells (at least 4,000 asked) and 10.9% less area (at least 8%). Power on the workload fell from 76.5 to 74.6 mW, and setup and hold pass at every corner. The hold buffer aim is missed: 1,683 against at most 1,234, after one attempt. Its limit is the ``reg_clk`` offset that the tree stage lands, as the hold section above shows.
+
+Not checked
+-----------
+
+The placement trials ran on a core sized from their own area, and only trial J was carried to a routed layout. The routability probe at placement (global routing of the detailed placement, 0 overflow for both releases, 13.6% against 14.3% of the routing resources and 22.0 against 23.1 signal pins per um2 of cell area) was run on the layout before the tie cell fix, not on release 1.1's. The hold report judges FF in function mode only. The release run judged the closing run's layout again in the same clone, not in a fresh one.

@@ -270,3 +270,14 @@ Each row is one run of the flow. Slack is at SS with 5% OCV and the 28 ps setup 
      - 8,257
      - 55,140
      - ``14_area_recovery.rst``
+   * - sign-off 6 (closing, release 1.1)
+     - RTL ``7a8f163``, flow ``9491cad``
+     - sign-off
+     - +16.5 (SS)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 7,618
+     - 50,639
+     - ``14_area_recovery.rst``
