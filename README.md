@@ -107,4 +107,4 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 - Release 1.1 misses the aim of no more hold buffers than release 1.0's 1,234: it has 1,683. `make hold-report` puts 632 of them on scan chain hops with no logic, all with the capture clock later than the launch clock, 542 on paths between `reg_clk` and `core_clk`, and 509 on skew within `core_clk`, and estimates that 164 exist only because of the `core_clk` register spread and that 802 would not be needed at FF with the clocks as they are. The best figure, 1,024, came from the layout just before the tie cell fix, which failed sign-off's electrical check. No hold buffer has been removed at its cause: a larger `reg_clk` offset target, a chain order that follows the clock arrivals and a smaller tree-stage hold margin are untried (`runs/14_area_recovery.rst`).
 - The reset X-state check's one failure on the fourth layout (status 1, no output) was not reproduced exactly. Three ways to it were found and fixed, overlapping starts on one work folder, a lost output reader and colliding stamp files (`runs/12_closure.rst`).
 - Mutant 22 survives sign-off's draw in the closing run, and mutant 23 survived an earlier draw. `make prove-mutants` proves that neither can change an output of its module, from one power-up state and with the line stores cut out, and it is not run in CI (`runs/04_mutants.rst`). Mutant 100 is argued, not proven.
-- CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 838 s (14.0 minutes) in a fresh clone of `a211dba` with an empty HOME, run at the lowest priority beside an 8-thread layout build, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
+- CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 838 s in a fresh clone of `a211dba` with an empty HOME, at the lowest priority beside an 8-thread layout build, and 1,001 s (16.7 minutes) in a fresh clone of `139b829` with the machine otherwise idle, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
