@@ -2,6 +2,10 @@
 
 .PHONY: cts route global-route eco final picture
 
+# The reg_clk offset that the tree stage aims at, at FF with placement parasitics, and the hold margin of the
+# repair after the tree (see the comments in flow/cts.tcl)
+CTS_OFFSET_TARGET ?= 50
+CTS_HOLD_MARGIN ?= 5
 # The hold margin of the ECO covers the change in the wires when every signal net is routed again
 ECO_HOLD_MARGIN ?= 10
 # The setup margin covers the same change for the paths that the ECO repairs at SS
@@ -9,18 +13,20 @@ ECO_SETUP_MARGIN ?= 5
 
 CELL_REPORT = $(PYTHON) flow/cells.py report --view $(VIEW)
 
-# Clock trees
-$(eval $(call stamp,tree,$(BUILD)/3_4_place.odb flow/cts.tcl $(SDC_FUNC) $(VIEW)/manifest.sha256,$(THREADS)))
+# Clock trees, then the scan chains regrouped along them
+$(eval $(call stamp,tree,$(BUILD)/3_4_place.odb flow/cts.tcl flow/scan.py $(SDC_FUNC) $(VIEW)/manifest.sha256,$(THREADS) $(CTS_OFFSET_TARGET)))
 $(BUILD)/4_1_tree.odb: $(STAMPS)/tree.sum
-	$(RUN) STEP=tree INPUT_DB=$(BUILD)/3_4_place.odb OUTPUT_DB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 \
+	$(RUN) STEP=tree CTS_OFFSET_TARGET=$(CTS_OFFSET_TARGET) INPUT_DB=$(BUILD)/3_4_place.odb OUTPUT_DB=$(BUILD)/4_1_tree_built.odb $(OPENROAD_RUN) flow/cts.tcl 2>&1 \
 	  | tee $(LOGS)/4_1_tree.log | { grep -E "^cts:|ERROR|kB peak" || true; }
+	$(RUN) $(OPENROAD_RUN) -python flow/scan.py regroup $(BUILD)/4_1_tree_built.odb $@ 2>&1 \
+	  | tee $(LOGS)/4_1_regroup.log | { grep -E "^scan:|ERROR|kB peak" || true; }
 	$(CELL_REPORT) $@ --stage tree --out $(BUILD)/reports/4_1_cells.md | grep -E "^cells: (PASS|FAIL)"
 
 # Timing repair after the tree
 cts: $(BUILD)/4_2_cts.odb
-$(eval $(call stamp,cts,$(BUILD)/4_1_tree.odb flow/cts.tcl $(SDC_FUNC) $(VIEW)/manifest.sha256,$(THREADS)))
+$(eval $(call stamp,cts,$(BUILD)/4_1_tree.odb flow/cts.tcl $(SDC_FUNC) $(VIEW)/manifest.sha256,$(THREADS) $(CTS_HOLD_MARGIN)))
 $(BUILD)/4_2_cts.odb: $(STAMPS)/cts.sum
-	$(RUN) STEP=repair INPUT_DB=$(BUILD)/4_1_tree.odb OUTPUT_DB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 \
+	$(RUN) STEP=repair CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) INPUT_DB=$(BUILD)/4_1_tree.odb OUTPUT_DB=$@ $(OPENROAD_RUN) flow/cts.tcl 2>&1 \
 	  | tee $(LOGS)/4_2_cts.log | { grep -E "^cts:|^(wns|tns|insertion|reg_clk|line store|clock pin|hold)|ERROR|kB peak" || true; }
 	$(CELL_REPORT) $@ --stage cts --out $(BUILD)/reports/4_2_cells.md | grep -E "^cells: (PASS|FAIL)"
 

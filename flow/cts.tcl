@@ -246,10 +246,15 @@ if {$step eq "tree"} {
 
   # Delay reg_clk behind core_clk at the fast corner
   # Configuration paths then meet hold by the offset, and the buffers sit at the root so every reg_clk register moves alike.
+  # The target (CTS_OFFSET_TARGET) is read with placement parasitics, as the repairs before detailed routing read it.
+  # Those put the core_clk tree about 18 ps later at FF than the extracted layout does and the reg_clk tree about 5 ps
+  # later, so the routed offset comes out about 13 ps above the target. At a target of 40 ps the repair below still
+  # gave 399 hold buffers on configuration paths; at 50 ps it gave 23, and those paths kept over 250 ps of setup
+  # slack at SS after global routing.
   set port_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
   set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
   set port_y [expr {[$port_box yMin] / $dbu - 4.0}]
-  set offset_target 40.0
+  set offset_target $::env(CTS_OFFSET_TARGET)
   set delay_buffers 0
   set stage 0.0
   set previous ""
@@ -389,9 +394,13 @@ if {$step eq "repair"} {
   report_tns -min
   puts "cts: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints miss before repair"
 
-  # Repair setup at SS, then hold at FF with a margin for routing
+  # Repair setup at SS, then hold at FF with the margin CTS_HOLD_MARGIN
+  # Global routing repairs hold again on its own parasitics with a margin of its own, and the ECO on the extracted
+  # ones, so a margin here mostly adds buffers that the routed layout does not need. On release 1.1's tree, 10 ps
+  # gave 1,391 buffers here and 1,575 after global routing, 0 ps gave 456 and 1,250. With the regrouped chains and
+  # the 50 ps offset, 0 ps and 5 ps both came to 855 after global routing, and 5 ps left 4 ps more setup slack.
   repair_timing -setup -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 10 -verbose
+  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 
   # Legalize
   detailed_placement

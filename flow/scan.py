@@ -1,4 +1,4 @@
-# Nordend-SR scan swap and stitch
+# Nordend-SR scan swap, stitch and regroup
 
 import math
 import os
@@ -293,10 +293,152 @@ def stitch():
                 table.write(f"{k}\t{position}\t{inst.getName()}\n")
 
 
+def clock_nets(net):
+    # List the clock nets from a flop's clock pin up to the port, through buffers, inverters and gates.
+    nets = []
+    for depth in range(64):
+        if net is None:
+            fail("a clock path ends without a port")
+        nets.append(net)
+        if any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+            return nets[::-1]
+        source = driver(net)
+        if source is None:
+            fail(f"clock net {net.getName()} has no driver")
+        inst = source.getInst()
+        if inst.getMaster().getName().startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        else:
+            net = next(iterm for iterm in inst.getITerms() if iterm.isInputSignal()).getNet()
+    fail(f"clock path above {nets[0].getName()} is longer than 64 nets")
+
+
+def scan_loads(net):
+    # Follow repeaters from a net to the SI pins it reaches, counting inversions.
+    found = []
+    stack = [(net, 0, [])]
+    while stack:
+        current, inversions, repeaters = stack.pop()
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI":
+                found.append((inst, inversions, repeaters))
+            elif re.match(r"(BUF|INV|HB)", inst.getMaster().getName()) and len(repeaters) < 16:
+                output = next(pin for pin in inst.getITerms() if pin.isOutputSignal())
+                if output.getNet() is not None:
+                    stack.append((output.getNet(), inversions + inst.getMaster().getName().startswith("INV"),
+                                  repeaters + [inst]))
+    return found
+
+
+def regroup():
+    # Order each chain along the built clock tree.
+    # A hop between flops on different leaves of the tree is where the capture clock can be later than the launch
+    # clock, and such hops get hold buffers. Within each chain, the flops between the first and the last are
+    # sorted depth first along the tree: the flops of one leaf stay together in their stitched order, and the
+    # leaves, and every branch above them, follow the mean position of their flops in the stitched chain. The
+    # chains keep their members, so their lengths, parities, first and last flops stay as stitched.
+    dbu = block.getDbUnitsPerMicron()
+    rows = []
+    removed = 0
+    for k in range(chain_count):
+        order = []
+        net = port_net(f"scan_in[{k}]")
+        seen = set()
+        while True:
+            loads = scan_loads(net)
+            if not loads:
+                break
+            if len(loads) != 1:
+                fail(f"chain {k} forks after {len(order)} flops")
+            inst, inversions, repeaters = loads[0]
+            if inversions % 2:
+                fail(f"chain {k} has an inverting hop into {inst.getName()}")
+            if inst.getName() in seen:
+                fail(f"chain {k} loops at {inst.getName()}")
+            seen.add(inst.getName())
+            order.append(inst)
+            net = inst.findITerm("QN").getNet()
+        if len(order) < 3:
+            fail(f"chain {k} has {len(order)} flops")
+
+        def location(inst):
+            x, y = inst.getLocation()
+            return x / dbu, y / dbu
+
+        def length(flops):
+            return sum(math.hypot(location(a)[0] - location(b)[0], location(a)[1] - location(b)[1])
+                       for a, b in zip(flops, flops[1:]))
+
+        def leaf_hops(flops):
+            return sum(a.findITerm("CLK").getNet().getName() != b.findITerm("CLK").getNet().getName()
+                       for a, b in zip(flops, flops[1:]))
+
+        interior = order[1:-1]
+        paths = {inst.getName(): [net.getName() for net in clock_nets(inst.findITerm("CLK").getNet())]
+                 for inst in interior}
+        ranks = {}
+        for rank, inst in enumerate(interior):
+            for name in paths[inst.getName()]:
+                ranks.setdefault(name, []).append(rank)
+        centre = {name: sum(values) / len(values) for name, values in ranks.items()}
+
+        def key(item):
+            rank, inst = item
+            return [(centre[name], name) for name in paths[inst.getName()]] + [(float(rank), "~")]
+
+        grouped = [order[0]] + [inst for rank, inst in sorted(enumerate(interior), key=key)] + [order[-1]]
+
+        # Connect each SI straight to the previous flop's output and drop repeaters left without loads
+        previous = None
+        for inst in grouped:
+            if previous is not None:
+                source = previous.findITerm("QN").getNet()
+                if source is None:
+                    source = odb.dbNet_create(block, f"scan_q_{previous.getName()}")
+                    previous.findITerm("QN").connect(source)
+                if inst.findITerm("SI").getNet() != source:
+                    inst.findITerm("SI").disconnect()
+                    inst.findITerm("SI").connect(source)
+            previous = inst
+        rows.append((k, len(order), length(order), length(grouped), leaf_hops(order), leaf_hops(grouped), grouped))
+        print(f"scan: chain {k} {len(order):5d} flops, {length(order):7.0f} um of hops and {leaf_hops(order):4d} "
+              f"between clock leaves as stitched, {length(grouped):7.0f} um and {leaf_hops(grouped):4d} regrouped")
+    while True:
+        dropped = 0
+        for inst in list(block.getInsts()):
+            if re.match(r"(BUF|INV|HB)", inst.getMaster().getName()) and not inst.getMaster().isBlock():
+                output = next(pin for pin in inst.getITerms() if pin.isOutputSignal())
+                net = output.getNet()
+                if net is None or (len(net.getITerms()) == 1 and not net.getBTerms()):
+                    if net is not None and net.getSigType() == "CLOCK":
+                        continue
+                    if remove_if_unloaded(inst):
+                        dropped += 1
+        removed += dropped
+        if dropped == 0:
+            break
+    print(f"scan: removed {removed} repeaters left without loads")
+
+    with open(os.path.join(reports, "4_1_scan_regroup.rpt"), "w") as report:
+        report.write("chain\tlength\thop_um_stitched\thop_um_regrouped\tleaf_hops_stitched\tleaf_hops_regrouped\n")
+        for k, count, before, after, hops_before, hops_after, grouped in rows:
+            report.write(f"{k}\t{count}\t{before:.0f}\t{after:.0f}\t{hops_before}\t{hops_after}\n")
+    with open(os.path.join(os.path.dirname(output_db), "4_1_scan_chains.tsv"), "w") as table:
+        table.write("chain\tposition\tinstance\n")
+        for k, count, before, after, hops_before, hops_after, grouped in rows:
+            for position, inst in enumerate(grouped):
+                table.write(f"{k}\t{position}\t{inst.getName()}\n")
+
+
 if step == "swap":
     swap()
 elif step == "stitch":
     stitch()
+elif step == "regroup":
+    regroup()
 else:
     fail(f"unknown step {step}")
 design.writeDb(output_db)
