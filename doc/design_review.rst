@@ -75,7 +75,7 @@ The plan was reviewed against the requirements before any design work, by review
    * - B3
      - The two trees share no pin, so 5% OCV applies to each whole insertion, and crossing paths miss hold at FF by about 27 ps even with the trees balanced.
      - medium
-     - The ``reg_clk`` tree lands about 40 ps after the ``core_clk`` tree, so configuration paths meet hold and only status bits need hold buffers.
+     - The ``reg_clk`` tree lands about 40 ps after the ``core_clk`` tree, so configuration paths meet hold and only status bits need hold buffers. The flow aims at 50 ps as placement parasitics read it, about 63 ps routed, because the repairs before routing read the offset about 13 ps short (``runs/15_hold_recovery.rst``).
      - hold at FF and SS on the crossing paths after the clock tree
    * - B4
      - A macro clock tap 60 ps early at SS is only about 32 ps early at FF, against 58 ps needed.

@@ -17,25 +17,25 @@ The SoC must keep the skew between the two clock ports within 20 ps at every cor
      - SS (ps)
      - FF (ps)
    * - ``core_clk`` to registers, mean
-     - 372.2
-     - 196.4
+     - 373.0
+     - 196.6
    * - ``core_clk`` to registers, least to greatest
-     - 334.1 to 410.0
-     - 176.0 to 219.6
+     - 334.4 to 408.1
+     - 175.8 to 217.5
    * - ``core_clk`` to the line store clock pins, mean
-     - 219.0
-     - 117.6
+     - 216.9
+     - 116.0
    * - ``reg_clk`` to registers, mean
-     - 482.1
-     - 245.4
+     - 510.3
+     - 260.0
    * - ``reg_clk`` offset, mean ``reg_clk`` less mean ``core_clk``
-     - 109.8
-     - 49.0
+     - 137.3
+     - 63.4
    * - line store lead, least of the eight macros
-     - 158.2
-     - 78.2
+     - 160.6
+     - 79.6
 
-The figures come from the final layout of release 1.1 (``runs/14_area_recovery.rst``), timed by ``make clock-report`` in its closing run with its extracted parasitics and the function mode's constraints, and they change with every layout. The line store figures rest on the macros' typical-only view and are estimates. The ``reg_clk`` tree is built later than the ``core_clk`` tree on purpose, so that the configuration paths meet hold, and the line stores are clocked early so that their inputs meet the macros' hold requirement. The 20 ps limit on the skew between the two clock ports is the SoC's, and the block's constraints carry it as stated above.
+The figures come from the final layout of release 1.1 (``runs/15_hold_recovery.rst``), timed by ``make clock-report`` in its closing run with its extracted parasitics and the function mode's constraints, and they change with every layout. The line store figures rest on the macros' typical-only view and are estimates. The ``reg_clk`` tree is built later than the ``core_clk`` tree on purpose, so that the configuration paths meet hold, and the line stores are clocked early so that their inputs meet the macros' hold requirement. The 20 ps limit on the skew between the two clock ports is the SoC's, and the block's constraints carry it as stated above.
 
 Resets
 ------

@@ -290,7 +290,7 @@ Clocks, resets and modes
    * - ``reg_rst_n``
      - synchronous, active low, sampled by ``reg_clk``
 
-Nothing in the block is asynchronous. The two clocks are timed together as related clocks. The only traffic between them is configuration (register file to shadow copies and to ``ENABLE``) and status (core to register file), all single-cycle paths at the ``core_clk`` period. The two clock trees start at different ports, so on-chip variation is not removed on them and the SoC must keep the skew between the two clock ports within 20 ps, which the constraints add to the uncertainty between the clocks. The ``reg_clk`` tree is built about 40 ps later than the ``core_clk`` tree at its registers, so the configuration paths meet hold without repair and only the status bits need hold buffers.
+Nothing in the block is asynchronous. The two clocks are timed together as related clocks. The only traffic between them is configuration (register file to shadow copies and to ``ENABLE``) and status (core to register file), all single-cycle paths at the ``core_clk`` period. The two clock trees start at different ports, so on-chip variation is not removed on them and the SoC must keep the skew between the two clock ports within 20 ps, which the constraints add to the uncertainty between the clocks. The ``reg_clk`` tree is built later than the ``core_clk`` tree at its registers, so the configuration paths meet hold without repair and only the status bits need hold buffers. The plan asked for about 40 ps. The tree stage aims at 50 ps at FF as placement parasitics read it, since those read the ``core_clk`` tree about 18 ps late at FF and the repairs before routing would otherwise buffer configuration paths that meet hold once routed; the routed offset is then about 63 ps at FF, and the configuration paths keep over 250 ps of setup slack at SS.
 
 Status events never cross as pulses, because ``reg_clk`` samples only every other ``core_clk`` edge. The sticky error bits and the frame counter are held in the core domain and read as levels. A write of one to ``LINE_ERROR`` or ``FRAME_ERROR`` raises a clear level for one ``reg_clk`` cycle (two ``core_clk`` cycles). The core acts on the clear only in the first ``core_clk`` cycle of that level. A new error in that same cycle wins, and the bit stays set. Two clear levels are always separated by at least one ``reg_clk`` cycle, because a write completes its response before the next is accepted.
 
@@ -333,7 +333,7 @@ Modes
      - 100 MHz (10 ns) on both clock ports
      - 1 while shifting, 0 for each capture cycle
 
-The block has full scan with eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), inserted by the flow. Chain 7 holds every ``reg_clk`` register and chains 0 to 6 hold the ``core_clk`` registers, balanced within 1% of each other, so no chain crosses a clock. The scan flops have only an inverting output, so a chain may invert its data, and the scan shift simulation accounts for it. Clock gates are the kit's integrated clock gates, whose test enable is ``scan_en``. The line stores are disabled while ``scan_en`` is high.
+The block has full scan with eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), inserted by the flow. Chain 7 holds every ``reg_clk`` register and chains 0 to 6 hold the ``core_clk`` registers, balanced within 1% of each other, so no chain crosses a clock. The chains are stitched by location after global placement. Once the clock tree is built, the flops between each chain's first and last are put in depth-first order along the tree, so that neighbours in a chain mostly share a clock leaf and few shift hops need hold buffers; the chains keep their members, lengths and inversion. The scan flops have only an inverting output, so a chain may invert its data, and the scan shift simulation accounts for it. Clock gates are the kit's integrated clock gates, whose test enable is ``scan_en``. The line stores are disabled while ``scan_en`` is high.
 
 Port budgets
 ------------

@@ -281,3 +281,91 @@ Each row is one run of the flow. Slack is at SS with 5% OCV and the 28 ps setup 
      - 7,618
      - 50,639
      - ``14_area_recovery.rst``
+   * - hold trial A50
+     - trial on ``9e13eef``
+     - global route
+     - -4.9
+     - -39.1
+     - 0.0 (FF)
+     - 0
+     - 
+     - 7,586
+     - 50,209
+     - ``15_hold_recovery.rst``
+   * - hold trial A60
+     - trial on ``9e13eef``
+     - global route
+     - -4.9
+     - -38.7
+     - 0.0 (FF)
+     - 0
+     - 
+     - 7,579
+     - 50,115
+     - ``15_hold_recovery.rst``
+   * - hold trial B0
+     - trial on ``9e13eef``
+     - global route
+     - -6.7
+     - -98.7
+     - 0.0 (FF)
+     - 0
+     - 
+     - 7,586
+     - 50,208
+     - ``15_hold_recovery.rst``
+   * - hold trial C
+     - trial on ``9e13eef``
+     - global route
+     - -5.2
+     - -81.3
+     - 0.0 (FF)
+     - 0
+     - 
+     - 7,591
+     - 50,270
+     - ``15_hold_recovery.rst``
+   * - hold trial V1
+     - trial on ``9e13eef``
+     - global route
+     - -13.8
+     - -143.2
+     - 0.0 (FF)
+     - 0
+     - 
+     - 7,558
+     - 49,819
+     - ``15_hold_recovery.rst``
+   * - hold trial V2
+     - trial on ``9e13eef``
+     - global route
+     - -9.7
+     - -88.2
+     - 0.0 (FF)
+     - 0
+     - 
+     - 7,557
+     - 49,809
+     - ``15_hold_recovery.rst``
+   * - hold trial V3
+     - trial on ``9e13eef``
+     - global route
+     - -13.8
+     - -143.2
+     - 0.0 (FF)
+     - 0
+     - 
+     - 7,560
+     - 49,849
+     - ``15_hold_recovery.rst``
+   * - sign-off 7 (closing, release 1.1)
+     - RTL ``7a8f163``, flow ``d3b2de9``
+     - sign-off
+     - +11.4 (SS)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 7,563
+     - 49,901
+     - ``15_hold_recovery.rst``

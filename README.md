@@ -4,34 +4,34 @@ Nordend-SR is the example-based 2x luma super-resolution engine of an 8K TV pict
 
 ![Routed layout](doc/layout.png)
 
-**Status: release 1.1, `SIGNOFF PASS` on its closing run from `make signoff` in a fresh clone with the locked limits beside it.** The RTL is frozen at `7a8f163`. Release 1.1 keeps the outline, pins, macros and power grid of release 1.0 and recovers area in synthesis: 38,854 standard cells of 6,032 um2 against 48,714 of 6,771, in the die of 196.56 x 151.20 um (29,720 um2, aspect 1.30) that the locked limits fix, as `doc/specification.rst` sets out. The full-size layout is routed, repaired by the ECO stage, filled and streamed to GDS, and the hand-off views are built from it. In a fresh clone of `9491cad`, `make signoff SIGNOFF_ARGS=--record THREADS=8` built the layout in 7,116 s, passed every own check and ended in `SIGNOFF PASS` with 30 checks passed in both modes at SS, TT and FF, the `lock` item and the outline goal included (`runs/14_area_recovery.rst`). Nothing stands in `signoff/pending`. The open items below are weaknesses that no check fails on.
+**Status: release 1.1, `SIGNOFF PASS` on its closing run from `make signoff` in a fresh clone with the locked limits beside it.** The RTL is frozen at `7a8f163`. Release 1.1 keeps the outline, pins, macros and power grid of release 1.0 and recovers area in synthesis: 38,854 standard cells of 6,032 um2 against 48,714 of 6,771, in the die of 196.56 x 151.20 um (29,720 um2, aspect 1.30) that the locked limits fix, as `doc/specification.rst` sets out. The full-size layout is routed, repaired by the ECO stage, filled and streamed to GDS, and the hand-off views are built from it. The tree stage regroups the scan chains along the clock tree and aims the `reg_clk` offset where the repairs before routing read it, which brought the hold buffers from 1,683 in the first release 1.1 layout to 947 (1,234 in release 1.0). In a fresh clone of `d3b2de9`, `make signoff SIGNOFF_ARGS=--record THREADS=8` built the layout in 7,468 s, passed every own check and ended in `SIGNOFF PASS` with 30 checks passed in both modes at SS, TT and FF, the `lock` item and the outline goal included (`runs/15_hold_recovery.rst`). Nothing stands in `signoff/pending`. The open items below are weaknesses that no check fails on.
 
 ## Targets and results
 
-Figures come from the closing sign-off run of release 1.1 (sign-off 6, `runs/14_area_recovery.rst`) on the layout of RTL `7a8f163` and flow `9491cad` unless the run column names another.
+Figures come from the closing sign-off run of release 1.1 (sign-off 7, `runs/15_hold_recovery.rst`) on the layout of RTL `7a8f163` and flow `d3b2de9` unless the run column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941.176 ps | +16.5 ps | sign-off 6 |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +4.2 ps at FF, +14.2 ps at TT, +23.4 ps at SS | sign-off 6 |
-| Register clock | 531.25 MHz, synchronous divide-by-two | tree 36.0 ps later than `core_clk` at FF with placement parasitics, 49.0 ps on the final layout (109.8 ps at SS) | `make clock-report`, sign-off 6 |
-| Line store clock tap | at least 65 ps early at FF | 78.2 ps at FF, 158.2 ps at SS on the final layout (estimate) | `make clock-report`, sign-off 6 |
-| Port register skew | within sign-off's window | at most 28.6 ps on `core_clk` (window 47.1) and 7.0 ps on `reg_clk` (window 94.1) in `func`, and at most 33.9 ps on `core_clk` in `shift` (window 500), any corner | sign-off 6 |
-| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF, with `scan_en` timed in `shift` (setup slack 1,185.2 ps at SS, hold 3,990.9 ps at FF); `sdc`, `constrained`, `exceptions` pass | sign-off 6, `make scan-enable-report` |
-| Throughput | at most 4,024 cycles per output line | 3,888 (`bench_line_cycles`) | sign-off 6 |
-| Latency, window column to pixel 2x+1 | at most 15 cycles | 13 on every odd pixel | `make latency`, sign-off 6 |
-| Cells outside the approved list | 0 at every stage | 0 at synthesis, placement, tree, routing, ECO and final | `make signoff` cell lists, sign-off 6 |
-| SLVT share | at most 32% | 4.7% of logic instances at the final stage, 4.8% at most at any stage | `make signoff` cell lists, sign-off 6 |
-| Static IR drop, bump model, 3 mW per macro | at most 2% per rail | VDD 1.54%, VSS 1.57% | sign-off 6 |
-| Power | | 74.6 mW on the workload at TT (estimate, typical macro view), 76.5 mW in release 1.0 | sign-off 6, `scripts/power_groups.py` |
-| DRC and LVS | no marker beyond a stock block's | 0 judged DRC markers, LVS passes | sign-off 6 |
-| Starting utilization | 53% | the outline was sized at 53% from release 1.0's synthesis; with 1.1's smaller synthesis the logic band starts at 47.7% and is 51.2% at the final stage (the check allows 60.9%) | `make check-floorplan`, sign-off 6 |
-| Outline | 29,700 to 29,720 um2, about 1.3 to 1 | 196.56 x 151.20 um die, 29,720 um2 (1.30) | sign-off 6 goals |
-| Size | about 48,000 instances | 38,854 standard cells at synthesis (48,714 in release 1.0), 50,639 routed, fill aside (1,683 hold buffers) | sign-off 6 |
-| Scan | full scan, 8 chains, 0 to 6 within 1% | 1,095 to 1,096 flops on 0 to 6, 419 on chain 7, every chain shifts on the final database | `make scan-shift`, sign-off 6 |
-| Reset | no control output unknown after reset | 0 unknown in 1,139 checks | `make reset-xcheck`, sign-off 6 |
-| Bench quality | 85% of 30 mutants, 70% of 20 control mutants, 90% coverage | 29/30 and 20/20; 99.1% of lines, 98.9% of branches | sign-off 6 |
-| RTL matches netlist | proof complete | sign-off's `rtl` check passes, but not as a full proof: 227 of 25,606 compare points rest on random cycles, and scan mode is not compared (its notes) | sign-off 6 |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941.176 ps | +11.4 ps | sign-off 7 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +5.4 ps at FF, +12.4 ps at TT, +17.6 ps at SS | sign-off 7 |
+| Register clock | 531.25 MHz, synchronous divide-by-two | tree 50.0 ps later than `core_clk` at FF with placement parasitics, 63.4 ps on the final layout (137.3 ps at SS) | `make clock-report`, sign-off 7 |
+| Line store clock tap | at least 65 ps early at FF | 79.6 ps at FF, 160.6 ps at SS on the final layout (estimate) | `make clock-report`, sign-off 7 |
+| Port register skew | within sign-off's window | at most 27.1 ps on `core_clk` (window 47.1) and 6.7 ps on `reg_clk` (window 94.1) in `func`, and at most 34.4 ps on `core_clk` in `shift` (window 500), any corner | sign-off 7 |
+| Modes | `func` and 100 MHz `shift` | both timed at SS, TT and FF, with `scan_en` timed in `shift` (setup slack 1,178.5 ps at SS, hold 3,992.0 ps at FF); `sdc`, `constrained`, `exceptions` pass | sign-off 7, `make scan-enable-report` |
+| Throughput | at most 4,024 cycles per output line | 3,888 (`bench_line_cycles`) | sign-off 7 |
+| Latency, window column to pixel 2x+1 | at most 15 cycles | 13 on every odd pixel | `make latency`, sign-off 7 |
+| Cells outside the approved list | 0 at every stage | 0 at synthesis, placement, tree, routing, ECO and final | `make signoff` cell lists, sign-off 7 |
+| SLVT share | at most 32% | 4.7% of logic instances at the final stage and at most at any stage | `make signoff` cell lists, sign-off 7 |
+| Static IR drop, bump model, 3 mW per macro | at most 2% per rail | VDD 1.54%, VSS 1.56% | sign-off 7 |
+| Power | | 74.6 mW on the workload at TT (estimate, typical macro view), 76.5 mW in release 1.0 | sign-off 7, `scripts/power_groups.py` |
+| DRC and LVS | no marker beyond a stock block's | 0 judged DRC markers, LVS passes | sign-off 7 |
+| Starting utilization | 53% | the outline was sized at 53% from release 1.0's synthesis; with 1.1's smaller synthesis the logic band starts at 47.7% and is 51.1% at the final stage (the check allows 60.9%) | `make check-floorplan`, sign-off 7 |
+| Outline | 29,700 to 29,720 um2, about 1.3 to 1 | 196.56 x 151.20 um die, 29,720 um2 (1.30) | sign-off 7 goals |
+| Size | about 48,000 instances | 38,854 standard cells at synthesis (48,714 in release 1.0), 49,901 routed, fill aside (947 hold buffers) | sign-off 7 |
+| Scan | full scan, 8 chains, 0 to 6 within 1% | 1,095 to 1,096 flops on 0 to 6, 419 on chain 7, every chain shifts on the final database | `make scan-shift`, sign-off 7 |
+| Reset | no control output unknown after reset | 0 unknown in 1,139 checks | `make reset-xcheck`, sign-off 7 |
+| Bench quality | 85% of 30 mutants, 70% of 20 control mutants, 90% coverage | 29/30 and 20/20; 99.1% of lines, 98.9% of branches | sign-off 7 |
+| RTL matches netlist | proof complete | sign-off's `rtl` check passes, but not as a full proof: 227 of 25,606 compare points rest on random cycles, and scan mode is not compared (its notes) | sign-off 7 |
 
 The line stores have only a typical timing view, so every figure on their paths is an estimate.
 
@@ -40,9 +40,10 @@ The line stores have only a typical timing view, so every figure on their paths 
 | Release | Commit | RTL | Flow | Hand-off views | Runs |
 |---|---|---|---|---|---|
 | 1.0 | `d2f8778` | `7a8f163` | `f2897e3` | `6ed3345` | sign-off 5 (`runs/12_closure.rst`), release run (`runs/13_release_1_0.rst`) |
-| 1.1 | `94ffd69` | `7a8f163` | `9491cad` | `8f2d7a7` | sign-off 6 and its release run (`runs/14_area_recovery.rst`) |
+| 1.1, first layout | `94ffd69` | `7a8f163` | `9491cad` | `8f2d7a7` | sign-off 6 and its release run (`runs/14_area_recovery.rst`) |
+| 1.1 | `b50c00e` | `7a8f163` | `d3b2de9` | `926791b` | sign-off 7 and its release run (`runs/15_hold_recovery.rst`) |
 
-Release 1.1 keeps the RTL, the outline, the pins, the macros and the power grid of release 1.0. Synthesis flattens the design before mapping, builds the full adders outside the SAD units on `FAx1`, and gives each constant input its own tie cell, and the ECO stage can now repair setup. Each release commit holds the record that its closing run wrote, and its release run judged the closing run's layout again in the same clone.
+Release 1.1 keeps the RTL, the outline, the pins, the macros and the power grid of release 1.0. Synthesis flattens the design before mapping, builds the full adders outside the SAD units on `FAx1`, and gives each constant input its own tie cell, and the ECO stage can now repair setup. Its first layout (`94ffd69`) was signed off but missed the aim of no more hold buffers than release 1.0, with 1,683. Release 1.1 is the layout of `b50c00e`, whose tree stage regroups the scan chains along the clock tree, aims the `reg_clk` offset at 50 ps and repairs hold after the tree with a 5 ps margin; it has 947. Each release commit holds the record that its closing run wrote, and its release run judged the closing run's layout again in the same clone.
 
 To rebuild release 1.0, clone the repository, check out `d2f8778`, and run `make signoff THREADS=8` with the locked limits beside the checkout, where `signoff lock` looks for them. That commit's flow, limits and views rebuild and judge the 1.0 layout, and its `README.md` gives the figures to compare.
 
@@ -89,6 +90,7 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 - `doc/integration.rst`: what the SoC must provide.
 - `doc/design_review.rst`: the review of the plan and the test that covers each finding.
 - `runs/14_area_recovery.rst`: the release 1.1 synthesis trials, hold buffer classes, power by group and closing runs.
+- `runs/15_hold_recovery.rst`: the hold buffer trials at the tree stage and the closing runs of release 1.1's layout.
 - `runs/runs.rst`: every run with its figures, and a record of each run that decided something. `runs/signoff.csv` holds the figures of the last recorded sign-off run.
 - `handoff/`: the abstract LEF and the timing models of the final layout, which `signoff` rebuilds and compares.
 
@@ -102,9 +104,9 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
   | `config_shadow` (`u_config_shadow`) | `input_width`, `pixel_width` | bit 0 of each, 2 |
 
   The check does not say why a point stays undecided, and the set moves with the netlist. On the layout built just before the closing run it left 273 points, the 16 `score` bits of every `sad_unit`, bits 5 to 15 of `product_high` and `product_low` and bits 3 to 11 of `total` in `blend_unit`, and the same two `config_shadow` bits.
-- The `reg_clk` tree lands 36.0 ps after the `core_clk` tree at FF with placement parasitics, just short of the tree stage's 40 ps aim, and 49.0 ps after it on the extracted final layout. Hold and setup between the clocks pass at every corner, but the paths from `reg_clk` to `core_clk` took 469 hold buffers (70 in release 1.0).
-- The ordinary `core_clk` registers arrive from 334.1 to 410.0 ps at SS and from 176.0 to 219.6 ps at FF on the final layout. A balancing pass at the end of the tree stage cut the spread there by 36% at SS and 56% at FF on the release 1.0 netlist, but added 194 hold buffers and cost setup, so it was not carried into the flow (`runs/12_closure.rst`, `runs/12_tree_balance.patch`).
-- Release 1.1 misses the aim of no more hold buffers than release 1.0's 1,234: it has 1,683. `make hold-report` puts 632 of them on scan chain hops with no logic, all with the capture clock later than the launch clock, 542 on paths between `reg_clk` and `core_clk`, and 509 on skew within `core_clk`, and estimates that 164 exist only because of the `core_clk` register spread and that 802 would not be needed at FF with the clocks as they are. The best figure, 1,024, came from the layout just before the tie cell fix, which failed sign-off's electrical check. No hold buffer has been removed at its cause: a larger `reg_clk` offset target, a chain order that follows the clock arrivals and a smaller tree-stage hold margin are untried (`runs/14_area_recovery.rst`).
+- The `reg_clk` tree lands 63.4 ps after the `core_clk` tree at FF on the extracted final layout (137.3 ps at SS), above the architecture's plan of about 40 ps. The tree stage aims at 50 ps with placement parasitics, which read the `core_clk` tree about 18 ps late at FF, so that repair before routing sees the configuration paths meet hold: at a 40 ps aim they took 469 hold buffers in the first release 1.1 layout, now none. The status paths the other way carry 91, and the configuration paths keep 261.0 ps of setup slack at SS on the extracted final layout (`runs/15_hold_recovery.rst`).
+- The ordinary `core_clk` registers arrive from 334.4 to 408.1 ps at SS and from 175.8 to 217.5 ps at FF on the final layout. A balancing pass at the end of the tree stage cut the spread there by 36% at SS and 56% at FF on the release 1.0 netlist, but added 194 hold buffers and cost setup, so it was not carried into the flow (`runs/12_closure.rst`, `runs/12_tree_balance.patch`).
+- Release 1.1 has 947 hold buffers, against 1,234 in release 1.0 and 1,683 in its first layout. The hold report (`flow/hold_report.tcl`, which `make hold-report` runs, on a copy of the final database) puts 400 on register-to-register hops with no logic (44 of them reach a scan input), 91 on status paths from `core_clk` to `reg_clk` and 456 on skew within `core_clk`. It estimates that 156 exist only because of the `core_clk` register spread and that 532 would not be needed at FF in function mode as the clocks are; 360 of those sit behind line store outputs, and whether they serve hold at SS, TT or in shift mode was not analysed (`runs/15_hold_recovery.rst`).
 - The reset X-state check's one failure on the fourth layout (status 1, no output) was not reproduced exactly. Three ways to it were found and fixed, overlapping starts on one work folder, a lost output reader and colliding stamp files (`runs/12_closure.rst`).
 - Mutant 22 survives sign-off's draw in the closing run, and mutant 23 survived an earlier draw. `make prove-mutants` proves that neither can change an output of its module, from one power-up state and with the line stores cut out, and it is not run in CI (`runs/04_mutants.rst`). Mutant 100 is argued, not proven.
 - CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 838 s in a fresh clone of `a211dba` with an empty HOME, at the lowest priority beside an 8-thread layout build, and 1,001 s (16.7 minutes) in a fresh clone of `139b829` with the machine otherwise idle, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
