@@ -204,6 +204,10 @@ Before and after
      - 48,714, 6,771 um2
      - 38,854, 6,032 um2
      - 38,854, 6,032 um2
+   * - ``INVx1`` and ``FAx1`` at synthesis
+     - 8,499, 0
+     - 3,763, 2,231
+     - 3,763, 2,231
    * - instances after routing, fill aside
      - 59,735
      - 50,639
@@ -232,6 +236,10 @@ Before and after
      - 76.5 mW
      - 74.6 mW
      - 74.6 mW
+   * - clock network, registers, combinational logic, line stores (estimate)
+     - 7.06, 9.48, 12.11, 47.90 mW
+     - 6.62, 10.10, 9.98, 47.90 mW
+     - 6.63, 10.15, 9.95, 47.90 mW
    * - IR drop, VDD and VSS
      - 1.35%, 1.65%
      - 1.54%, 1.57%
