@@ -4,7 +4,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-BUILD ?= build/nordend_sr
+# Block settings: top, design file, outline
+BLOCK ?= nordend_sr
+include flow/blocks/$(BLOCK).mk
+
+BUILD ?= build/$(BLOCK)
 THREADS ?= 8
 TIME_LIMIT ?= 7200
 PLACE_DENSITY ?= 0.60
@@ -21,7 +25,8 @@ SDC_SHIFT ?= constraints/shift.sdc
 
 RTL = $(sort $(wildcard rtl/*.sv))
 
-export BUILD THREADS PLACE_DENSITY PLATFORM_DIR VIEW NETLIST SDC_FUNC SDC_SHIFT
+export BLOCK TOP DESIGN BUILD THREADS PLACE_DENSITY PLATFORM_DIR VIEW NETLIST SDC_FUNC SDC_SHIFT
+export CORE_SIZE MACRO_EAST_GAP SIZING_CELL_AREA SCAN_GROWTH_AREA
 
 STAMPS = $(BUILD)/stamps
 LOGS = $(BUILD)/logs
@@ -53,7 +58,7 @@ $(VIEW)/manifest.sha256: $(STAMPS)/view.sum
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
-$(eval $(call stamp,synth,flow/synth.tcl flow/adder_polarity.py flow/full_adder_map.v flow/full_adder_inverted_map.v design.json $(RTL) $(VIEW)/manifest.sha256,))
+$(eval $(call stamp,synth,flow/synth.tcl flow/adder_polarity.py flow/full_adder_map.v flow/full_adder_inverted_map.v $(DESIGN) $(RTL) $(VIEW)/manifest.sha256,))
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 	$(RUN) SYNTH_OUT=$(BUILD) CELL_VIEW=$(VIEW) PYTHON=$(PYTHON) $(YOSYS) -c flow/synth.tcl 2>&1 \
 	  | tee $(LOGS)/1_synth.log | { grep -E "^(synth|adders):|ERROR|kB peak" || true; }
@@ -61,7 +66,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 
 # Floorplan, pins and taps
 floorplan: $(BUILD)/2_1_floorplan.odb
-$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.py flow/floorplan.tcl $(VIEW)/manifest.sha256,))
+$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.py flow/floorplan.tcl $(VIEW)/manifest.sha256,$(TOP) $(CORE_SIZE) $(MACRO_EAST_GAP)))
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(RUN) $(OPENROAD_RUN) -python flow/floorplan.py 2>&1 \
 	  | tee $(LOGS)/2_1_floorplan.log | { grep -E "^floorplan:|ERROR|kB peak" || true; }
@@ -125,10 +130,12 @@ ci-place: $(BUILD)/3_1_gplace.odb
 	  | tee $(LOGS)/3_1_check.log | { grep -E "^check:|^  |ERROR|kB peak" || true; }
 
 # Floorplan and scan targets
+# CHECK_STAGE takes --floorplan or --global for a database before legal placement.
 CHECK_DB ?= $(BUILD)/3_4_place.odb
+CHECK_STAGE ?=
 stitch: $(BUILD)/3_2_stitch.odb
 check-floorplan: $(CHECK_DB)
-	$(RUN) $(OPENROAD_RUN) -python scripts/check_floorplan.py $(CHECK_DB) 2>&1 \
+	$(RUN) $(OPENROAD_RUN) -python scripts/check_floorplan.py $(CHECK_STAGE) $(CHECK_DB) 2>&1 \
 	  | tee $(LOGS)/check_floorplan.log | { grep -vE "^(OpenROAD|Features|This program|Components|\[)" || true; }
 
 # Own checks
@@ -144,7 +151,7 @@ reset-xcheck: $(BUILD)/1_synth.v
 	  scripts/reset_xcheck.py --netlist $< --work $(BUILD)/reset_xcheck --log $(LOGS)/reset_xcheck.log 2>&1
 
 latency:
-	$(RUN) $(PYTHON) scripts/latency.py --design design.json --work $(BUILD)/latency 2>&1 \
+	$(RUN) $(PYTHON) scripts/latency.py --design $(DESIGN) --work $(BUILD)/latency 2>&1 \
 	  | tee $(LOGS)/latency.log
 
 # Clock tree figures on the final layout, one corner a session
@@ -170,16 +177,30 @@ scan-enable-report: $(BUILD)/6_final.odb
 
 # Bump feed points for the sign-off drop check
 power-sources: $(BUILD)/6_final.odb
-	$(RUN) $(OPENROAD_RUN) -python flow/power_sources.py $< signoff/power_sources.toml 2>&1 \
+	$(RUN) $(OPENROAD_RUN) -python flow/power_sources.py $< $(POWER_SOURCES) 2>&1 \
 	  | tee $(LOGS)/power_sources.log | { grep -E "^power_sources:|kB peak" || true; }
 
 # Continuous integration
 ci:
-	BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/ci.sh
+	THREADS=$(THREADS) bash scripts/ci.sh
 
-# Rebuild to GDS, then run the sign-off command and the own checks
+# Rebuild each block to GDS, then run the sign-off command and the own checks, blocks side by side
+# SIGNOFF_BLOCKS selects the blocks. Each block's lines carry its name, and its whole log is in its build folder.
+SIGNOFF_BLOCKS ?= nordend_sr nordend_sr_c7
 signoff:
-	BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
+	pids=(); \
+	for block in $(SIGNOFF_BLOCKS); do \
+	  mkdir -p build/$$block; \
+	  BLOCK=$$block BUILD=build/$$block THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh 2>&1 \
+	    | tee build/$$block/signoff.log | sed -u "s/^/$$block: /" & pids+=($$!); \
+	done; \
+	status=0; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	exit $$status
+
+# Print a setting of the block
+print-%:
+	@echo $($*)
 
 FORCE:
 include flow/backend.mk

@@ -110,30 +110,48 @@ halo = 2.0
 channel = 7.02
 keepout = 14.0
 margin = 2.16
+aspect = 1.3
 row_height = 0.27
 site_width = 0.054
-row_length = 8 * macro_width + 4 * channel + halo
+east_gap = float(os.environ.get("MACRO_EAST_GAP") or 0.0)
+row_length = 8 * macro_width + 4 * channel + halo + east_gap
 row_depth = macro_height + halo
 channel_rows = 4 * (channel - 2 * halo) * macro_height
 
-# Keep the core frozen with the RTL
-# The outline was sized at RTL freeze from 6,771 um2 of synthesized cells, 53% over the free area, and is locked
-# with the pins. A smaller synthesis leaves the logic band below 53% instead of shrinking the block, so the sizing
-# rule now only guards that the logic still fits.
-core_width = 192.24
-core_height = 146.88
+# Size the core from the logic area
+# core = logic / util + macro row with halos + keep-out - channel rows that their own logic fills at util.
+# The die adds the margin all round and is 1.3 wide to 1 tall, which fixes the core height by a quadratic.
 channel_credit = min(channel_rows, channel_logic / utilization)
 needed = logic_area / utilization + row_length * row_depth + keepout**2 - channel_credit
+linear = 2 * margin * (aspect - 1)
+sized_height = (-linear + math.sqrt(linear**2 + 4 * aspect * needed)) / (2 * aspect)
 print(f"floorplan: free area {logic_area:.1f} / {utilization} = {logic_area / utilization:.1f} um2")
 print(f"floorplan: macro row {row_length:.2f} x {row_depth:.2f} um, keep-out {keepout**2:.0f} um2, "
       f"channel credit {channel_credit:.1f} of {channel_rows:.1f} um2")
-print(f"floorplan: the logic needs {needed:.1f} um2 of core at {utilization:.0%}, "
-      f"the frozen core has {core_width * core_height:.1f} um2")
+print(f"floorplan: the logic needs {needed:.1f} um2 of core at {utilization:.0%}")
+
+# Snap the core so that rows and M4 tracks meet at the macro row
+# A core height in steps of 2.16 um (8 rows, 45 M4 pitches) puts every macro pin on an M4 track.
+sized_height = snap_up(sized_height, 8 * row_height)
+sized_width = snap_up(aspect * (sized_height + 2 * margin) - 2 * margin, 8 * site_width)
+print(f"floorplan: sized core {sized_width:.3f} x {sized_height:.3f} um ({sized_width * sized_height:.1f} um2)")
+
+# Take the frozen core where the block has one
+# A frozen outline is locked with the pins, so a smaller synthesis leaves the logic band below 53% instead of
+# shrinking the block, and the sizing only guards that the logic still fits.
+frozen = os.environ.get("CORE_SIZE", "").split()
+if frozen:
+    core_width, core_height = (float(value) for value in frozen)
+    print(f"floorplan: frozen core {core_width:.3f} x {core_height:.3f} um ({core_width * core_height:.1f} um2)")
+else:
+    core_width, core_height = sized_width, sized_height
 if needed > core_width * core_height:
-    fail("the logic no longer fits the frozen core at the starting utilization")
+    fail("the logic no longer fits the core at the starting utilization")
+if core_width <= row_length:
+    fail(f"core width {core_width:.2f} leaves no west strip beside the macro row")
 if abs(core_height / (8 * row_height) - round(core_height / (8 * row_height))) > 1e-6 \
         or abs(core_width / (8 * site_width) - round(core_width / (8 * site_width))) > 1e-6:
-    fail("the frozen core is off the row and track grid")
+    fail("the core is off the row and track grid")
 die = (0.0, 0.0, core_width + 2 * margin, core_height + 2 * margin)
 core = (margin, margin, margin + core_width, margin + core_height)
 print(f"floorplan: die {die[2]:.3f} x {die[3]:.3f} um (aspect {die[2] / die[3]:.3f}), "
@@ -145,10 +163,10 @@ tcl(f"initialize_floorplan -die_area {{{die_text}}} -core_area {{{core_text}}} "
                      f"-site asap7sc7p5t")
 tcl(f"source {os.environ['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
 
-# Place the macro row flush with the north and east core edges
+# Place the macro row against the north core edge, at the block's gap from the east edge
 # Even stores are mirrored so that every channel faces two pin edges.
 macro_y = core[3] - macro_height
-x = core[2] - 8 * macro_width - 4 * channel
+x = core[2] - east_gap - 8 * macro_width - 4 * channel
 macro_boxes = []
 for index, inst in enumerate(macros):
     orient = "MY" if index % 2 == 0 else "R0"
@@ -165,7 +183,7 @@ groups = [[0], [1, 2], [3, 4], [5, 6], [7]]
 halos = []
 for group in groups:
     x_low = macro_boxes[group[0]][0] - halo
-    x_high = min(macro_boxes[group[-1]][2] + halo, core[2])
+    x_high = core[2] if group[-1] == 7 else macro_boxes[group[-1]][2] + halo
     y_low = macro_y - halo
     halos.append((x_low, y_low, x_high, core[3]))
     odb.dbBlockage_create(block, to_dbu(x_low), to_dbu(y_low), to_dbu(x_high), to_dbu(core[3]))
@@ -315,6 +333,7 @@ output = os.path.join(build, "2_1_floorplan.odb")
 design.writeDb(output)
 with open(os.path.join(build, "reports", "2_1_floorplan.rpt"), "w") as report:
     report.write(f"die_um {die[2]:.3f} {die[3]:.3f}\ncore_um {core_width:.3f} {core_height:.3f}\n")
+    report.write(f"sized_core_um {sized_width:.3f} {sized_height:.3f}\nmacro_east_gap_um {east_gap:.3f}\n")
     report.write(f"cell_area_um2 {cell_area:.1f}\nscan_growth_um2 {scan_growth:.1f}\n")
     report.write(f"channel_logic_um2 {channel_logic:.1f}\nchannel_credit_um2 {channel_credit:.1f}\n")
     report.write(f"keepout_um {' '.join(f'{value:.3f}' for value in monitor)}\n")

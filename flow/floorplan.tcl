@@ -12,4 +12,4 @@ foreach lib [lsort [glob $::env(VIEW)/lib/SS/*.lib]] {
 
 # Link the synthesized netlist
 read_verilog $::env(NETLIST)
-link_design nordend_sr
+link_design $::env(TOP)

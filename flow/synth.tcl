@@ -10,7 +10,7 @@ proc setting {name default} {
 }
 
 # Read the design list
-set handle [open design.json]
+set handle [open [setting DESIGN design.json]]
 set design [json::json2dict [read $handle]]
 close $handle
 set top [setting SYNTH_TOP [dict get $design top]]

@@ -13,10 +13,6 @@ core_clock_chains = 7
 utilization_target = 0.53
 # Placement, scan stitch and repair may add this much to the starting band utilization.
 utilization_growth = 0.15
-# The outline was sized at RTL freeze from this synthesized standard-cell area plus the scan flops' growth, so a
-# smaller synthesis starts the band below the target in proportion.
-sizing_cell_area = 6771.0
-scan_growth_area = 590.0
 keepout_size = 14.0
 halo = 2.0
 channel_range = (6.5, 7.5)
@@ -132,20 +128,29 @@ def check_utilization():
     whole = (cell_area + macro_area) / core_area
     band = band_area / rows if rows else float("nan")
     report("core utilization", f"{100 * whole:.1f}% (cells, taps and macros)", 0.0 < whole < 0.85)
+    size = (core[2] - core[0], core[3] - core[1])
+    if frozen_core:
+        report("core outline", f"{size[0]:.3f} x {size[1]:.3f} um (frozen {frozen_core[0]:.3f} x {frozen_core[1]:.3f})",
+               all(abs(value - frozen) < 0.001 for value, frozen in zip(size, frozen_core)))
+    else:
+        report_not_judged("core outline", f"{size[0]:.3f} x {size[1]:.3f} um", "the outline is not frozen yet")
     synthesized = synthesized_cell_area()
     start = utilization_target * (synthesized + scan_growth_area) / (sizing_cell_area + scan_growth_area)
     report("synthesized cell area", f"{synthesized:.0f} um2 (outline sized from {sizing_cell_area:.0f} um2)",
            0.0 < synthesized <= sizing_cell_area)
     limit = utilization_target * (1 + utilization_growth)
-    report("logic band utilization", f"{100 * band:.1f}% (start {100 * start:.1f}%, "
-           f"at most {100 * limit:.1f}%)", start - 0.02 <= band <= limit)
+    if arguments.floorplan:
+        report_not_judged("logic band utilization", f"start {100 * start:.1f}%", "no cell is placed yet")
+    else:
+        report("logic band utilization", f"{100 * band:.1f}% (start {100 * start:.1f}%, "
+               f"at most {100 * limit:.1f}%)", start - 0.02 <= band <= limit)
 
 
 def synthesized_cell_area():
     folder = os.path.dirname(database_path)
     with open(os.path.join(folder, "synth_stat.txt")) as handle:
         text = handle.read()
-    chip = re.search(r"Chip area for module '\\nordend_sr': ([0-9.]+)", text)
+    chip = re.search(rf"Chip area for module '\\{re.escape(top)}': ([0-9.]+)", text)
     macros = re.search(r"^\s+(\d+)\s+\S+\s+fakeram_256x128$", text, re.M)
     liberty = [name for name in os.listdir(os.path.join(folder, "view", "lib", "SS")) if name.startswith("fakeram_256x128")]
     if not chip or not macros or len(liberty) != 1:
@@ -172,7 +177,9 @@ def check_keepout():
     report("keep-out position", f"centre ({center[0]:.2f}, {center[1]:.2f}), {offset:.2f} um off 1/3",
            offset < 0.5)
     inside = [inst.getName() for inst in block.getInsts() if overlaps(box_um(inst.getBBox()), keepout)]
-    if arguments.global_placement:
+    if arguments.floorplan:
+        report_not_judged("keep-out cells", f"{len(inside)} instances inside", "no cell is placed yet")
+    elif arguments.global_placement:
         report_not_judged("keep-out cells", f"{len(inside)} instances inside",
                           "global placement still overlaps blockages and only legalization clears them")
     else:
@@ -214,8 +221,9 @@ def check_macros(keepout):
     report("west to east order", "by line store index", west_to_east)
     north = max(abs(box[3] - core[3]) for box in boxes)
     report("flush north", f"worst {north:.3f} um from the core top", north < 0.001)
-    east = abs(boxes[7][2] - core[2])
-    report("flush east", f"line store 7 {east:.3f} um from the core edge", east < 0.001)
+    east = core[2] - boxes[7][2]
+    report("east gap", f"line store 7 {east:.3f} um from the core edge (block setting {east_gap:.3f})",
+           abs(east - east_gap) < 0.001)
     pairs = max(abs(boxes[k + 1][0] - boxes[k][2]) for k in (1, 3, 5))
     report("back-to-back pairs", f"worst gap {pairs:.3f} um", pairs < 0.001)
     channels = [boxes[k + 1][0] - boxes[k][2] for k in (0, 2, 4, 6)]
@@ -393,6 +401,9 @@ def check_layers():
     if settings is not None:
         report("routing layer setting", f"levels {settings[0]}..{settings[1]}",
                settings[1] <= top_signal)
+    if arguments.floorplan:
+        report_not_judged("supply straps", "", "the power grid comes after the floorplan")
+        return
     for name in ("VDD", "VSS"):
         layers = set()
         for wire in block.findNet(name).getSWires():
@@ -407,13 +418,33 @@ def check_layers():
 parser = argparse.ArgumentParser(prog="openroad -python -exit scripts/check_floorplan.py")
 parser.add_argument("--global", dest="global_placement", action="store_true",
                     help="the database is globally placed, so rules that need legal placement are left out")
+parser.add_argument("--floorplan", action="store_true",
+                    help="the database is the floorplan, so only the outline, keep-out, macro, pin and layer rules apply")
 parser.add_argument("database", help="placed or final database")
 arguments = parser.parse_args()
 database_path = arguments.database
+
+# Take the outline rule from the block's settings
+# The outline was sized from the synthesized standard-cell area plus the scan flops' growth, so a smaller
+# synthesis starts the band below the target in proportion.
+settings = {name: os.environ.get(name, "") for name in ("TOP", "SIZING_CELL_AREA", "SCAN_GROWTH_AREA",
+                                                        "MACRO_EAST_GAP", "CORE_SIZE")}
+unset = [name for name in ("TOP", "SIZING_CELL_AREA", "SCAN_GROWTH_AREA", "MACRO_EAST_GAP") if not settings[name]]
+if unset:
+    print(f"check_floorplan: FAIL, block settings not given: {' '.join(unset)}")
+    sys.exit(1)
+top = settings["TOP"]
+sizing_cell_area = float(settings["SIZING_CELL_AREA"])
+scan_growth_area = float(settings["SCAN_GROWTH_AREA"])
+east_gap = float(settings["MACRO_EAST_GAP"])
+frozen_core = [float(value) for value in settings["CORE_SIZE"].split()]
+print(f"check_floorplan: block {top}, sized from {sizing_cell_area:.1f} um2, east gap {east_gap:.3f} um, "
+      f"core {' x '.join(f'{value:.3f}' for value in frozen_core) or 'not frozen'}")
 stitch_report = os.path.join(os.path.dirname(database_path), "reports", "3_2_scan_chains.rpt")
 try:
     print(f"check_floorplan: reading {database_path}"
-          + (" as a globally placed database" if arguments.global_placement else ""))
+          + (" as a globally placed database" if arguments.global_placement else "")
+          + (" as a floorplan" if arguments.floorplan else ""))
     if not os.path.exists(database_path):
         raise FileNotFoundError(database_path)
     tech_object = Tech()
@@ -430,7 +461,10 @@ try:
     keepout = check_keepout()
     check_macros(keepout)
     check_pins()
-    check_chains()
+    if arguments.floorplan:
+        report_not_judged("scan chains", "", "scan swap and stitching come after the floorplan")
+    else:
+        check_chains()
     check_layers()
 except Exception:
     traceback.print_exc()
@@ -441,7 +475,8 @@ if failures:
     print(f"check_floorplan: FAIL {len(failures)} checks: {', '.join(failures)}")
     sys.exit(1)
 if not_judged:
-    print(f"check_floorplan: PASS on a globally placed database, not judged: {', '.join(not_judged)} "
+    stage = "the floorplan" if arguments.floorplan else "a globally placed database"
+    print(f"check_floorplan: PASS on {stage}, not judged: {', '.join(not_judged)} "
           f"(make signoff judges every rule on the final database)")
 else:
     print("check_floorplan: PASS")

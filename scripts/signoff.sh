@@ -3,7 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build="${BUILD:-build/nordend_sr}"
+block="${BLOCK:-nordend_sr}"
+build="${BUILD:-build/$block}"
 threads="${THREADS:-8}"
 jobs="${SIGNOFF_JOBS:-12}"
 final="$build/6_final.odb"
@@ -42,8 +43,10 @@ cell_reports() {
 
 # Require the committed feed points to match the final layout
 power_sources() {
+    local committed
+    committed=$(make --no-print-directory -s BLOCK="$block" print-POWER_SOURCES) || return 1
     $OPENROAD -no_init -no_splash -threads 1 -exit -python flow/power_sources.py "$final" "$build/power_sources.toml" \
-        && diff signoff/power_sources.toml "$build/power_sources.toml"
+        && diff "$committed" "$build/power_sources.toml"
 }
 
 # Require a sign-off verdict line
@@ -57,7 +60,7 @@ verdict() {
 OPENROAD="${OPENROAD:-openroad}"
 
 # Build the layout, ECO and views from the committed files
-check build make BUILD="$build" THREADS="$threads" final handoff
+check build make BLOCK="$block" BUILD="$build" THREADS="$threads" final handoff
 if [ ! -s "$final" ] && [ "${#selected[@]}" -eq 0 ]; then
     echo "signoff: no final database, stopping"
     finish_steps
@@ -66,17 +69,17 @@ fi
 
 # Run the project's own checks
 check cell-lists cell_reports
-check floorplan make BUILD="$build" THREADS="$threads" CHECK_DB="$final" check-floorplan
-check scan-shift make BUILD="$build" THREADS="$threads" CHECK_DB="$final" scan-shift
-check reset-xcheck make BUILD="$build" reset-xcheck
-check latency make BUILD="$build" latency
+check floorplan make BLOCK="$block" BUILD="$build" THREADS="$threads" CHECK_DB="$final" check-floorplan
+check scan-shift make BLOCK="$block" BUILD="$build" THREADS="$threads" CHECK_DB="$final" scan-shift
+check reset-xcheck make BLOCK="$block" BUILD="$build" reset-xcheck
+check latency make BLOCK="$block" BUILD="$build" latency
 check power-sources power_sources
-check clock-report make BUILD="$build" THREADS="$threads" clock-report
-check scan-enable make BUILD="$build" THREADS="$threads" scan-enable-report
+check clock-report make BLOCK="$block" BUILD="$build" THREADS="$threads" clock-report
+check scan-enable make BLOCK="$block" BUILD="$build" THREADS="$threads" scan-enable-report
 
 # Run the sign-off command in both modes at every corner
 check signoff verdict "$build/signoff_checks/signoff.txt" \
-    signoff run signoff/nordend_sr.toml --out "$build/signoff" -j "$jobs" ${SIGNOFF_ARGS:-}
+    signoff run "signoff/$block.toml" --out "$build/signoff" -j "$jobs" ${SIGNOFF_ARGS:-}
 if [ -f "$build/signoff_checks/signoff.txt" ]; then
     grep -E "^(FAIL|ERROR|OPEN)|SIGNOFF" "$build/signoff_checks/signoff.txt" | sed 's/^/    /'
 fi
