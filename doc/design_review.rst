@@ -117,3 +117,43 @@ The plan was reviewed against the requirements before any design work, by review
      - medium
      - The core acts only on the first cycle of a clear level.
      - bench ``test=framing`` (clear meeting a new error in each cycle of the level)
+
+Derivative ``nordend_sr_c7``
+----------------------------
+
+The derivative was reviewed for what breaks when the same RTL is built at seven candidate columns beside the released block. The review covered the floorplan, the testbench, the flow scripts that both blocks share and continuous integration. Bench runs are again those of ``tb/nordend_sr_tb.sv``, and ``make`` targets take ``BLOCK=nordend_sr`` or ``BLOCK=nordend_sr_c7``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - The sizing method gives the derivative a core of 195.264 x 149.040 um, both at the 7,254 um2 of the seven-column synthesis in the specification's table and at the 7,261 um2 of its first synthesis. With the macro row flush east, the mouth of the channel between macros 0 and 1 is 1.63 um from the monitor keep-out against the 2 um rule, so ``flow/floorplan.py`` stops and the floorplan check fails. This holds for any synthesized area from about 7,015 to 7,457 um2.
+     - high
+     - The clearance is part of the outline derivation. The macro row stands 1.08 um off the east core edge (``MACRO_EAST_GAP`` in ``flow/blocks/nordend_sr_c7.mk``) and the sliver counts as halo, which gives 2.41 um with the same core.
+     - ``make floorplan`` on the derivative reports 2.41 um to that mouth, and ``make check-floorplan`` judges the clearance and the east gap. With ``MACRO_EAST_GAP=0`` the floorplan stops with "monitor keep-out is within 2 um of a halo or channel mouth" at 1.63 um.
+   * - D2
+     - The bench expects the five-column ID, 0x4E530105, in its AXI checks and after restoring the defaults. The derivative reads 0x4E530107, so its ``test=axi`` run fails, and with it the sign-off checks ``bench``, ``gatesim`` and ``mutants``.
+     - medium
+     - The bench derives the expected ID from ``BENCH_COLUMNS``, the define in the design file that also chooses the block under test (``BENCH_DUT``) and its case folder (``BENCH_CASES``).
+     - bench ``test=axi`` on both blocks, in the ``bench`` check of ``signoff/nordend_sr.toml`` and ``signoff/nordend_sr_c7.toml``
+   * - D3
+     - Shared scripts were fixed to the five-column block. The latency bench instantiated ``nordend_sr`` with no parameter and ``make latency`` read ``design.json``, so the derivative would have been measured on the 15-position pipeline. ``flow/floorplan.py`` fixed the core at 192.24 x 146.88 um, which is too small for the derivative's 14,966 um2 of logic at 53%. ``scripts/check_floorplan.py`` held the sizing area at 6,771 um2 and read the area of module ``nordend_sr`` only.
+     - medium
+     - Each block's top, outline rule, sizing area and latency bench come from its own settings file ``flow/blocks/<block>.mk``, which the Makefile exports to every recipe. ``scripts/latency.py`` builds its bench around the top of the block's design file and fails when the ``ID`` columns field differs from ``BENCH_COLUMNS``.
+     - ``make latency`` and ``make check-floorplan`` on each block. The floorplan check on the derivative's floorplan with the settings of ``nordend_sr`` fails on core outline, synthesized cell area and east gap. The same trial for ``make latency`` (a block measured with the other block's settings) is still to be run.
+   * - D4
+     - The repository holds two designs, against the rule of one design at full size with no reduced stand-in, and two tops double ``make signoff`` from about 2.5 h to 5 h.
+     - medium
+     - None, as this is not taken as a fault. ``nordend_sr`` is a signed-off release whose outline and pin view are locked for the SoC floorplan, and ``nordend_sr_c7`` is the same RTL in its planned configuration, kept beside its parent. The README presents them as one design in two configurations, and ``make signoff`` builds the two side by side.
+     - ``make signoff`` from a clean checkout builds both blocks
+   * - D5
+     - If CI builds only the derivative's flow, a change to a shared script can re-size the released outline, for example to 28,046 um2 from its release 1.1 synthesis, outside the locked 29,700 to 29,720 um2. CI then stays green until ``make signoff``.
+     - low to medium
+     - CI also synthesizes ``nordend_sr``, builds its floorplan and runs its floorplan check with the ``--floorplan`` option (outline, keep-out, macros, pins and layers, with scan, band and straps reported as not judged). It then runs the early sign-off of ``nordend_sr`` on the synthesized netlist.
+     - ``make ci`` on every change that lands (steps ``nordend_sr.floorplan``, ``nordend_sr.check-floorplan`` and ``nordend_sr.early``)

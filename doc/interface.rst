@@ -292,3 +292,32 @@ Where requests meet
      - it commits at the next frame, and both copies change together there
    * - Core clears ``UPDATE`` in the ``reg_clk`` cycle in which software writes ``CTRL``
      - the core's clear wins for ``UPDATE``. ``ENABLE`` takes the written value
+
+Derivative ``nordend_sr_c7``
+----------------------------
+
+``nordend_sr_c7`` is the same design at seven candidate columns. Its ports, their widths and clocks, the register map, every reset value and the behaviour of the streams and registers are as described above, apart from the module name and the rows below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``nordend_sr``
+     - ``nordend_sr_c7``
+   * - Module
+     - ``nordend_sr``
+     - ``nordend_sr_c7``
+   * - ``ID`` reset value
+     - 0x4E530105
+     - 0x4E530107
+   * - ``ID`` bits 7:0 (``CANDIDATE_COLUMNS``)
+     - 5
+     - 7
+   * - ``core_clk`` cycles per output line at ``WIDTH`` = 1,936
+     - 3,888
+     - 3,892
+   * - Latency (cycles)
+     - 13
+     - 13
+
+Software can tell the two blocks apart by ``ID`` bits 7:0. The derivative takes 2 x (``WIDTH`` + 10) cycles for each output line, four more than ``nordend_sr`` at every width, and the latency is counted as in the specification. The pins are on the same edges and in the same order, at positions that follow the derivative's larger die.

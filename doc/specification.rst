@@ -5,6 +5,8 @@ Nordend-SR doubles one vertical strip of 4K luma in both directions. For every o
 
 The block is one flat level, ``nordend_sr``, built in ASAP7 on the approved cell list with eight ``fakeram_256x128`` line stores. The SoC instantiates it twice, once for each half of an 8K frame.
 
+The same RTL is also built at seven candidate columns (21 positions) as a block of its own, ``nordend_sr_c7``. The last section of this document gives what differs for it. Everything before that section describes ``nordend_sr`` and holds for both blocks unless that section says otherwise.
+
 Frame format and throughput
 ---------------------------
 
@@ -192,7 +194,7 @@ Units
    * - ``clock_gate``
      - wrapper around the kit's integrated clock gate
 
-``CANDIDATE_COLUMNS`` is a parameter of the top. It accepts 5, 7 and 9. The plan asked for the value whose first synthesis came nearest 48,000 instances, and it is set to 5.
+``CANDIDATE_COLUMNS`` is a parameter of ``nordend_sr``. It accepts 5, 7 and 9. The plan asked for the value whose first synthesis came nearest 48,000 instances, and ``nordend_sr`` uses 5. The derivative ``nordend_sr_c7`` sets it to 7.
 
 .. list-table:: Synthesis on the SS view, eight macros included
    :header-rows: 1
@@ -425,9 +427,134 @@ RTL freeze
 
 The RTL is frozen at commit ``7a8f163``. Since commit ``0d0e33c`` the synthesis script maps memories to registers before its coarse passes, because the RTL-to-netlist proof of sign-off found the registers of two merged array words under one name; the RTL itself did not change. Synthesis of the frozen RTL with that script gives 48,714 standard cells of 6,771 um2 (47,517 cells of 6,650 um2 before the script change), and the eight line stores add 11,008 um2 in their Liberty view. The outline follows from that area as derived above. The core is 192.24 x 146.88 um (28,236 um2) and the die is 196.56 x 151.20 um, which is 29,720 um2 at an aspect ratio of 1.30. This is the outline to fix in the limits. Any later RTL change needs a reason from a report, a review or a failing test, and that reason must be stated in its commit message.
 
-Release 1.1 recovers area in synthesis alone, with the RTL unchanged. Its synthesis gives 38,854 standard cells of 6,032 um2, and the outline stays as frozen, because it is locked with the pin view that the SoC floorplan uses. The logic band south of the macros therefore starts at 53% x (6,032 + 590) / (6,771 + 590) = 47.7%, and the spare room is left to routing and to the buffers of timing and hold repair. ``flow/floorplan.py`` now fixes the core at 192.24 x 146.88 um and only checks that the logic still fits it at 53%, and the floorplan check scales its lower band limit with the synthesized area in the same way.
+Release 1.1 recovers area in synthesis alone, with the RTL unchanged. Its synthesis gives 38,854 standard cells of 6,032 um2, and the outline stays as frozen, because it is locked with the pin view that the SoC floorplan uses. The logic band south of the macros therefore starts at 53% x (6,032 + 590) / (6,771 + 590) = 47.7%, and the spare room is left to routing and to the buffers of timing and hold repair. The block's settings file ``flow/blocks/nordend_sr.mk`` fixes the core at 192.24 x 146.88 um (``CORE_SIZE``) and holds the sizing area of 6,771 um2 and the scan growth of 590 um2. ``flow/floorplan.py`` therefore only checks that the logic still fits that core at 53%, and the floorplan check scales its lower band limit with the synthesized area in the same way.
 
 Power
 -----
 
 The grid has M1 rails, M5 and M6 straps, M7 straps that join M6 to M8, and M8 and M9 straps, with M9 the top supply layer. Macro grids reach the macros' M4 stripes. For the static drop the block is fed from the SoC's bump array, modelled as 16 um pads with each rail's bumps on a 50 um grid, VDD and VSS interleaved, and feed points on the M9 straps under each pad. Each macro is taken at 3 mW. The limit is 2% of the supply per rail. The estimate at the floorplan, with the logic power spread evenly over the rows, gave 0.85% on VDD and 1.20% on VSS.
+
+Derivative ``nordend_sr_c7``
+----------------------------
+
+``nordend_sr_c7`` is ``nordend_sr`` at seven candidate columns, so each output pixel is matched against 21 source positions (seven columns by three rows) instead of 15. Its top module ``rtl/nordend_sr_c7.sv`` instantiates ``nordend_sr`` as ``u_sr`` with ``CANDIDATE_COLUMNS`` set to 7 and adds no logic. The parameter is set in a top module of its own because a testbench may not override the parameters of the design it runs. Synthesis flattens the wrapper, so the netlist is one flat level as for ``nordend_sr`` and its instance names begin with ``u_sr``.
+
+You build the derivative with ``make BLOCK=nordend_sr_c7``, which reads its settings from ``flow/blocks/nordend_sr_c7.mk``. It has its own design file ``design_c7.json``, build folder ``build/nordend_sr_c7/`` and sign-off configuration ``signoff/nordend_sr_c7.toml``. That configuration includes the locked limits ``signoff/nordend_sr_c7.limits.toml``, which hold the same targets as those of ``nordend_sr`` but no outline goal until this block's RTL freeze.
+
+.. list-table:: Differences from ``nordend_sr``
+   :header-rows: 1
+
+   * - Item
+     - ``nordend_sr``
+     - ``nordend_sr_c7``
+   * - Top module
+     - ``nordend_sr``
+     - ``nordend_sr_c7``, a wrapper of ``nordend_sr``
+   * - ``CANDIDATE_COLUMNS``
+     - 5 (15 positions)
+     - 7 (21 positions)
+   * - Window reach r = (C - 1)/2 + 2
+     - 4
+     - 5
+   * - Low-pass window
+     - 7 x 5 x 12 bits = 420 bits
+     - 9 x 5 x 12 bits = 540 bits
+   * - Residual window
+     - 5 x 3 x 13 bits = 195 bits
+     - 7 x 3 x 13 bits = 273 bits
+   * - SAD units
+     - 15
+     - 21
+   * - Compare tree
+     - 5 groups of 3, then every pair of group winners (10 comparators of 16 bits)
+     - 7 groups of 3, then every pair of group winners (21 comparators of 16 bits)
+   * - Cycles per output line, 2 x (W + 2r) at W = 1,936
+     - 3,888
+     - 3,892
+   * - Latency (cycles)
+     - 13
+     - 13
+   * - ``ID`` register
+     - 0x4E530105
+     - 0x4E530107
+   * - Sign-off configuration
+     - ``signoff/nordend_sr.toml``
+     - ``signoff/nordend_sr_c7.toml``
+   * - Build folder
+     - ``build/nordend_sr/``
+     - ``build/nordend_sr_c7/``
+   * - Outline
+     - 196.56 x 151.20 um die, locked
+     - derived at 53% from its own synthesis, as below
+
+Everything else is as for ``nordend_sr``. This covers the ports and their names, the clocks ``core_clk`` and ``reg_clk``, the modes ``func`` and ``shift``, the port budgets, the registers, the eight line stores, the pin sides and order, the monitor keep-out rule, the power grid and layers, the cell list and every target.
+
+The input overlap of eight columns on each side covers the reach of five columns, so the 1,920 central columns of a half frame are still computed from real pixels of the neighbouring half. The residual select reads one of 21 positions, which the 5-bit winner index covers. An output line takes 2 x (1,936 + 10) = 3,892 cycles at full width, within the 4,024 cycles available. The block then needs one source line per 7,784 cycles, which is still less than the 8,048 cycles in which the SoC delivers one.
+
+The group stage of the compare tree is unchanged. The second stage compares every pair of the seven group winners in the same cycle as before. If that stage does not meet timing at 1.0625 GHz, a third compare stage can be added. The latency then becomes 14 cycles, within the limit of 15, and the residual window must be delayed by one more stage to stay aligned with the winner.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of ``nordend_sr``, 53% utilization over the area left by the macros, their halos and the monitor keep-out, applied to the derivative's own synthesis. The figures below are from the first synthesis and floorplan of ``nordend_sr_c7`` (``make BLOCK=nordend_sr_c7 floorplan``).
+
+.. list-table:: Outline at seven candidate columns
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells at synthesis
+     - 7,261.1 um2 (46,991 cells, 9,300 flip-flops)
+   * - Scan flip-flops in place of plain ones
+     - +678.0 um2
+   * - Logic area at 53%
+     - (7,261.1 + 678.0) / 0.53 = 14,979.5 um2
+   * - Macro row with halos
+     - 164.92 x 86.00 um = 14,183 um2, the 1.08 um gap at the east core edge counted as halo
+   * - Channel area credited to logic
+     - 571.8 of 1,014.7 um2 (the channels' own 1,296 cells of 303.0 um2 at 53%)
+   * - Monitor keep-out
+     - 14 x 14 um = 196 um2
+   * - Core
+     - 14,979.5 + 14,183 + 196 - 571.8 = 28,786.8 um2, aspect 1.3, snapped to 195.264 x 149.040 um (29,102.1 um2)
+   * - Die
+     - 199.584 x 153.360 um = 30,608 um2, aspect 1.301 (2.16 um margin on each side)
+   * - Keep-out clearance
+     - 2.41 um to the mouth of the channel between line stores 0 and 1, against the 2 um rule
+
+The core height is snapped up in steps of 2.16 um (eight rows), so every macro pin lands on an M4 track, and the width in steps of 0.432 um (eight sites). The floorplan sums the cell masters of the database. The size report of sign-off reads 7,260.7 um2 for the same netlist once the eight line stores' 11,008 um2 are taken off.
+
+The keep-out clearance is part of the derivation. With the macro row flush with the east core edge, as in ``nordend_sr``, the logic needs 28,693.9 um2 and snaps to the same core. The keep-out is then 1.63 um from the mouth of the channel between line stores 0 and 1, and ``flow/floorplan.py`` stops with ``floorplan: ERROR monitor keep-out is within 2 um of a halo or channel mouth``. The macro row therefore stands 1.08 um (20 sites) off the east core edge, which moves that mouth 1.08 um further west of the keep-out, and the sliver east of line store 7 is counted as halo. The core stays the same and the logic band starts near 53% as sized. The next step of core height (197.856 x 151.20 um) would also clear the mouth, but the band would then start at about 49%.
+
+Floorplan
+~~~~~~~~~
+
+The macro row has the orientations, groups and 7.02 um channels of ``nordend_sr`` and lies against the north core edge at y = 67.200 um. Line store 0 (MY) is placed at x = 34.504 um, the orientations alternate from there, and line store 7 (R0) is at x = 179.624 um, 1.08 um from the east core edge at 197.424 um. The west strip is 30.34 um wide, from the core edge at 2.16 um to the halo of line store 0 at 32.504 um.
+
+The monitor keep-out is centred one third of the way in from the west and south core edges, at (67.248, 51.840) um, and spans (60.248, 44.840) to (74.248, 58.840) um. It must keep at least 2 um from every halo and channel mouth.
+
+.. list-table:: Keep-out clearances at the first floorplan
+   :header-rows: 1
+
+   * - Nearest object
+     - Clearance (um)
+   * - Mouth of the channel between line stores 0 and 1
+     - 2.41
+   * - Halo of line stores 1 and 2
+     - 6.36
+   * - Halo of line store 0
+     - 9.48
+
+The pins are on the same edges, on the same layers and in the same order as for ``nordend_sr``, with 14 on the west edge and 14 on the east edge on M4, 116 on the north edge and 17 on the south edge on M5. Their positions follow the larger die.
+
+Power
+~~~~~
+
+The static drop estimate at the first floorplan (``flow/ir_estimate.tcl``) uses the bump model of ``nordend_sr`` with 12 pads per rail. It spreads 25.15 mW of logic power evenly over 15,719 um2 of rows and takes 3 mW for each macro. It gives 1.160% on VDD and 1.237% on VSS of 0.70 V, against the limit of 2%.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative adds only its top module and changes no RTL of ``nordend_sr``. Synthesis of ``nordend_sr`` from the tree that adds the derivative gives the same netlist as release 1.1.
+
+The derivative's RTL freeze is stated here when its first full pass calls for no more RTL change. Until then ``flow/blocks/nordend_sr_c7.mk`` leaves ``CORE_SIZE`` empty, so ``flow/floorplan.py`` sizes the core from each new synthesis as derived above, and the floorplan check reports the outline as not judged.
