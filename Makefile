@@ -140,7 +140,7 @@ check-floorplan: $(CHECK_DB)
 
 # Own checks
 scan-shift: $(CHECK_DB)
-	$(RUN) $(PYTHON) scripts/scan_shift.py --odb $(CHECK_DB) --chains $(BUILD)/reports/3_2_scan_chains.rpt \
+	$(RUN) $(PYTHON) scripts/scan_shift.py --top $(TOP) --odb $(CHECK_DB) --chains $(BUILD)/reports/3_2_scan_chains.rpt \
 	  --work $(BUILD)/scan_shift 2>&1 | tee $(LOGS)/scan_shift.log
 
 # The script locks its work folder and writes its own log once it holds it, so two runs take turns and neither
@@ -148,7 +148,7 @@ scan-shift: $(CHECK_DB)
 # and the script then ends its simulator and prints why it stopped.
 reset-xcheck: $(BUILD)/1_synth.v
 	mkdir -p $(LOGS) && /usr/bin/time -f "$@: %e s, %M kB peak" timeout --foreground $(TIME_LIMIT) $(PYTHON) \
-	  scripts/reset_xcheck.py --netlist $< --work $(BUILD)/reset_xcheck --log $(LOGS)/reset_xcheck.log 2>&1
+	  scripts/reset_xcheck.py --top $(TOP) --netlist $< --work $(BUILD)/reset_xcheck --log $(LOGS)/reset_xcheck.log 2>&1
 
 latency:
 	$(RUN) $(PYTHON) scripts/latency.py --design $(DESIGN) --work $(BUILD)/latency 2>&1 \

@@ -660,13 +660,16 @@ def pin_info(record, pin):
 def clock_ports(args):
     if args.clock:
         return args.clock
-    design_json = Path("design.json")
-    if design_json.is_file():
-        clocks = json.loads(design_json.read_text()).get("clocks") or []
-        names = [clock["port"] for clock in clocks if clock.get("port")]
-        if names:
-            return names
-    return ["core_clk", "reg_clk"]
+    if not args.design_list:
+        raise Unreadable("no design list for the clock ports, set DESIGN or give --design-list or --clock")
+    design_list = Path(args.design_list)
+    if not design_list.is_file():
+        raise Unreadable(f"no design list {design_list}")
+    clocks = json.loads(design_list.read_text()).get("clocks") or []
+    names = [clock["port"] for clock in clocks if clock.get("port")]
+    if not names:
+        raise Unreadable(f"{design_list} names no clock port")
+    return names
 
 
 def trace_clocks(design, records, ports):
@@ -722,6 +725,7 @@ def command_report(args):
         raise Unreadable(f"no cell view in {view} (run 'cells.py view {view}' first)")
     records = json.loads(records_path.read_text())
     listed = set(listed_path.read_text().split()) | set(MACROS)
+    ports = clock_ports(args)
     source = Path(args.design)
     if not source.is_file():
         raise Unreadable(f"no such file {source}")
@@ -742,7 +746,6 @@ def command_report(args):
     outside = {master: count for master, count in masters.items() if master not in listed}
 
     # Trace the clock networks
-    ports = clock_ports(args)
     on_clock, sinks, notes, clock_nets = trace_clocks(design, records, ports)
     say(f"traced {clock_nets} clock nets from {', '.join(ports)} to {sinks} clock pins")
     if sinks == 0:
@@ -810,6 +813,7 @@ def main():
     report.add_argument("--stage")
     report.add_argument("--view", default=os.environ.get("CELL_VIEW", "build/fe/view"))
     report.add_argument("--clock", action="append")
+    report.add_argument("--design-list", default=os.environ.get("DESIGN"), help="design file with the clock ports")
     report.add_argument("--out")
     args = parser.parse_args()
     try:

@@ -3,8 +3,23 @@
 set step $::env(STEP)
 set_thread_count $::env(THREADS)
 
+# Name the macro, the model's cell and its library after the block's top module
+if {![info exists ::env(TOP)] || $::env(TOP) eq ""} {
+  error "handoff: TOP is not set, give the block's top module"
+}
+set top $::env(TOP)
+
+# Read the final layout and require its block to be the named top
+proc read_final {path} {
+  read_db $path
+  set name [[ord::get_db_block] getName]
+  if {$name ne $::top} {
+    error "handoff: $path holds block $name, not $::top"
+  }
+}
+
 if {$step eq "views"} {
-  read_db $::env(INPUT_DB)
+  read_final $::env(INPUT_DB)
   set block [ord::get_db_block]
 
   # Write the abstract with every occupied layer blocked whole
@@ -34,7 +49,7 @@ if {$step eq "views"} {
 if {$step eq "model"} {
   # Read the final layout at one corner only
   # With several corners loaded, the model takes the slow corner's clock to output into the fast view as well.
-  read_db $::env(INPUT_DB)
+  read_final $::env(INPUT_DB)
   set corner $::env(CORNER)
   foreach lib [lsort [glob $::env(VIEW)/lib/$corner/*.lib]] {
     read_liberty $lib
@@ -46,7 +61,7 @@ if {$step eq "model"} {
   report_wns -min
 
   # Write the model
-  write_timing_model -library_name nordend_sr_[string tolower $corner] -cell_name nordend_sr $::env(OUTPUT_LIB)
+  write_timing_model -library_name ${top}_[string tolower $corner] -cell_name $top $::env(OUTPUT_LIB)
 
   # Close the area attribute, which OpenSTA writes without its semicolon, and name the generator
   set file [open $::env(OUTPUT_LIB)]
@@ -68,7 +83,7 @@ if {$step eq "sdc"} {
   # Read the final layout at the slow and fast corners with the built tree
   # The parasitics come before the constraints, so that each port budget refers to a register at the
   # mean clock arrival of the routed tree.
-  read_db $::env(INPUT_DB)
+  read_final $::env(INPUT_DB)
   define_corners ss ff
   foreach corner {ss ff} {
     foreach lib [lsort [glob $::env(VIEW)/lib/[string toupper $corner]/*.lib]] {
@@ -91,9 +106,9 @@ if {$step eq "check_lef"} {
   set lef $::env(CHECK_LEF)
   read_lef $lef
   set db [ord::get_db]
-  set master [$db findMaster nordend_sr]
+  set master [$db findMaster $top]
   if {$master eq "NULL"} {
-    error "check: no macro nordend_sr in $lef"
+    error "check: no macro $top in $lef"
   }
   set dbu [[$db getTech] getDbUnitsPerMicron]
   set layers {}
@@ -142,9 +157,9 @@ if {$step eq "check_lib"} {
   read_lef $::env(CHECK_LEF)
   set lib $::env(CHECK_LIB)
   read_liberty $lib
-  set cell [sta::find_liberty_cell nordend_sr]
+  set cell [sta::find_liberty_cell $top]
   if {$cell eq "NULL"} {
-    error "check: no cell nordend_sr in $lib"
+    error "check: no cell $top in $lib"
   }
 
   # Compare the model's ports with the abstract's pins
@@ -174,7 +189,7 @@ if {$step eq "check_lib"} {
     lappend names $name
   }
   $iterator finish
-  set pins [lmap mterm [[[ord::get_db] findMaster nordend_sr] getMTerms] {$mterm getName}]
+  set pins [lmap mterm [[[ord::get_db] findMaster $top] getMTerms] {$mterm getName}]
   if {[lsort $ports] ne [lsort $pins]} {
     error "check: the ports of [file tail $lib] differ from the LEF pins"
   }
@@ -184,7 +199,7 @@ if {$step eq "check_lib"} {
   set file [open $wrapper w]
   puts $file "module check_top ([join $names {, }]);"
   puts $file [join $declarations \n]
-  puts $file "  nordend_sr u_block ([join [lmap name $names {string cat .$name ( $name )}] {, }]);"
+  puts $file "  $top u_block ([join [lmap name $names {string cat .$name ( $name )}] {, }]);"
   puts $file "endmodule"
   close $file
   read_verilog $wrapper

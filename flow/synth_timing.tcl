@@ -18,14 +18,18 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $view_dir/lef/asap7_cells_restricted.lef
 read_lef $platform/lef/fakeram_256x128.lef
-set top [setting SYNTH_TOP nordend_sr]
+set block [setting TOP {}]
+set top [setting SYNTH_TOP $block]
+if {$top eq ""} {
+    error "timing: neither TOP nor SYNTH_TOP is set, give the block's or a unit's top module"
+}
 set netlist [setting SYNTH_NETLIST [setting SYNTH_OUT build/fe/synth]/1_synth.v]
 puts "timing: $netlist, top $top"
 read_verilog $netlist
 link_design $top
 
 # Constrain the block or a unit
-if {$top eq "nordend_sr"} {
+if {$top eq $block} {
     read_sdc constraints/func.sdc
 } else {
     set period [setting TIMING_PERIOD 941.176]

@@ -225,7 +225,7 @@ def cell_types(text):
     return types
 
 
-def kit_models(types, folder, platform):
+def kit_models(types, top, folder, platform):
     # Use the kit's own RVT models, renamed for every other threshold voltage in the netlist
     # The kit ships Verilog for RVT only, and cell functions do not depend on the threshold voltage.
     pattern = os.path.join(platform, "verilog", "stdcell", "asap7sc7p5t_*_RVT_TT_*.v")
@@ -250,7 +250,7 @@ def kit_models(types, folder, platform):
     # Model the line stores here, because Icarus cannot parse the specify block of the kit's macro model
     files.append(os.path.join(harness, "fakeram_256x128.v"))
     modelled.add("fakeram_256x128")
-    missing = sorted(types - modelled - {"nordend_sr"})
+    missing = sorted(types - modelled - {top})
     if missing:
         raise Stop(f"no kit model for {', '.join(missing)}")
     return files
@@ -315,6 +315,8 @@ class Parser(argparse.ArgumentParser):
 
 def check(arguments):
     say(f"started as pid {os.getpid()}: {shlex.join(sys.argv)}")
+    if not arguments.top:
+        raise Stop("no top module, give --top or set TOP", 2)
 
     # Take the work folder, then open the log, so that a waiting run does not empty the log of the one running
     work = os.path.abspath(arguments.work)
@@ -359,18 +361,22 @@ def simulate(arguments, work, private):
         file.write(data)
     with open(os.path.join(private, "netlist.sha256"), "w") as file:
         file.write(f"{hashlib.sha256(data).hexdigest()}  {os.path.abspath(arguments.netlist)}\n")
+    modules = re.findall(r"^\s*module\s+(\w+)", text, re.M)
+    if arguments.top not in modules:
+        raise Stop(f"{arguments.netlist} defines module {', '.join(modules) or 'none'}, not the top {arguments.top}")
+    say(f"top module {arguments.top}")
     types = cell_types(text)
     if not any(name.startswith("DFF") or name.startswith("SDF") for name in types):
         raise Stop(f"{arguments.netlist} has no flip-flops")
     say(f"{len(types)} cell types in {arguments.netlist}")
-    models = kit_models(types, private, platform)
+    models = kit_models(types, arguments.top, private, platform)
 
     # Compile and run the testbench
     # Icarus reports the kit models' edge-sensitive ifnone paths as unsupported, which affects no zero-delay result.
     simulation = os.path.join(private, "reset_xcheck.vvp")
     for tool, path in tools.items():
         say(f"tools: {tool} is {path}, {version(path)}")
-    run([tools["iverilog"], "-g2012", "-s", "reset_xcheck_tb", "-o", simulation,
+    run([tools["iverilog"], "-g2012", "-s", "reset_xcheck_tb", f"-DBLOCK_TOP={arguments.top}", "-o", simulation,
          os.path.join(harness, "reset_xcheck_tb.sv"), *models, netlist],
         os.path.join(private, "iverilog.log"), os.path.join(work, "iverilog.log"), 900)
     log_path = os.path.join(private, "simulation.log")
@@ -412,8 +418,9 @@ def main():
     for number in (signal.SIGTERM, signal.SIGHUP, signal.SIGINT, signal.SIGQUIT):
         signal.signal(number, on_signal)
     parser = Parser(description="Reset X-state check of the synthesized netlist")
-    parser.add_argument("--netlist", default="build/nordend_sr/1_synth.v")
-    parser.add_argument("--work", default="build/nordend_sr/reset_xcheck", help="folder of its own for this check")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--work", required=True, help="folder of its own for this check")
+    parser.add_argument("--top", default=os.environ.get("TOP"), help="top module of the netlist, by default $TOP")
     parser.add_argument("--log", help="also write every line to this file, once the work folder is taken")
     parser.add_argument("--wait", type=int, default=900, help="seconds to wait for a run that holds the work folder")
     try:

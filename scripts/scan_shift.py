@@ -88,7 +88,7 @@ def cell_types(netlist_path):
     return types
 
 
-def write_models(types, work, platform):
+def write_models(types, top, work, platform):
     # Write Liberty functions as Verilog models
     libraries = sorted(glob.glob(os.path.join(platform, "lib", "NLDM",
                                               "asap7sc7p5t_*_*VT_TT_nldm_*.lib*")))
@@ -106,7 +106,7 @@ def write_models(types, work, platform):
     missing = []
     with open(extra, "w") as cells:
         for name, connected in sorted(types.items()):
-            if name in modelled or name == "fakeram_256x128" or name == "nordend_sr":
+            if name in modelled or name == "fakeram_256x128" or name == top:
                 continue
             if re.match(r"ICGx\w+_ASAP7_75t_(R|L|SL)$", name):
                 cells.write(f"module {name} (input CLK, input ENA, input SE, output GCLK);\n"
@@ -158,9 +158,12 @@ def main():
     parser.add_argument("--chains", required=True, help="3_2_scan_chains.rpt")
     parser.add_argument("--order", help="3_2_scan_chains.tsv, by default beside the database or netlist")
     parser.add_argument("--work", required=True, help="folder for the netlist, models and simulator")
+    parser.add_argument("--top", default=os.environ.get("TOP"), help="top module of the netlist, by default $TOP")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
+    if not arguments.top:
+        fail("no top module, give --top or set TOP")
 
     os.makedirs(arguments.work, exist_ok=True)
     work = os.path.abspath(arguments.work)
@@ -188,10 +191,14 @@ def main():
         fail(f"no netlist {netlist}")
 
     types = cell_types(netlist)
+    with open(netlist) as file:
+        modules = re.findall(r"^\s*module\s+(\w+)", file.read(), re.M)
+    if arguments.top not in modules:
+        fail(f"{netlist} defines module {', '.join(modules) or 'none'}, not the top {arguments.top}")
     if not any(name.startswith("SDFH") for name in types):
         fail(f"{netlist} has no SDFH scan flops")
     print(f"scan_shift: {len(types)} cell types in {netlist}", flush=True)
-    models = write_models(types, work, platform)
+    models = write_models(types, arguments.top, work, platform)
 
     # Build the testbench
     # Compile the model without C++ optimization, which takes minutes at this size and saves nothing
@@ -202,6 +209,7 @@ def main():
     run(["verilator", "--binary", "--timing", "-j", str(arguments.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
          "--x-assign", "unique", "--x-initial", "unique", "--top-module", "scan_shift_tb",
+         f"+define+BLOCK_TOP={arguments.top}",
          "--Mdir", os.path.join(work, "obj"), "-o", "scan_shift_tb",
          os.path.join(harness, "scan_shift_tb.sv"), os.path.join(harness, "clock_gate_cell.sv"),
          os.path.join(harness, "fakeram_256x128.sv"), *models, netlist],

@@ -3,6 +3,7 @@
 import argparse
 import csv
 import io
+import os
 import re
 import shutil
 import subprocess
@@ -38,11 +39,15 @@ def write_view(path, comments, header, rows):
 
 def main():
     parser = argparse.ArgumentParser(prog="damaged_views.py")
-    parser.add_argument("handoff", type=Path, help="folder with nordend_sr.lef, nordend_sr_pins.csv and cells/")
+    parser.add_argument("handoff", type=Path, help="folder with TOP.lef, TOP_pins.csv and cells/")
     parser.add_argument("work", type=Path)
+    parser.add_argument("--top", default=os.environ.get("TOP"), help="top module, by default $TOP")
     args = parser.parse_args()
-    lef = args.handoff / "nordend_sr.lef"
-    view = args.handoff / "nordend_sr_pins.csv"
+    if not args.top:
+        say("FAIL, no top module, give --top or set TOP")
+        return 1
+    lef = args.handoff / f"{args.top}.lef"
+    view = args.handoff / f"{args.top}_pins.csv"
     if args.work.exists():
         shutil.rmtree(args.work)
     args.work.mkdir(parents=True)

@@ -12,7 +12,8 @@ module scan_shift_tb;
     logic [31:0] draw;
 
     // Hold the functional inputs idle and both resets inactive
-    nordend_sr dut (
+    // The script defines BLOCK_TOP as the block's top module.
+    `BLOCK_TOP dut (
         .core_clk      (clk),
         .reg_clk       (clk),
         .core_rst_n    (1'b1),

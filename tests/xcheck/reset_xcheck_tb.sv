@@ -28,7 +28,8 @@ module reset_xcheck_tb;
     logic [7:0]  scan_out;
 
     // Keep every input idle and known
-    nordend_sr dut (
+    // The script defines BLOCK_TOP as the block's top module.
+    `BLOCK_TOP dut (
         .core_clk      (core_clk),
         .reg_clk       (reg_clk),
         .core_rst_n    (core_rst_n),
