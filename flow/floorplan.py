@@ -225,8 +225,11 @@ if min(distance for name, distance in clearances) < minimum_clearance:
     fail("monitor keep-out is within 2 um of a halo or channel mouth")
 
 # Cut the rows round the halos and the keep-out
-# Segments are snapped to the site grid and slivers under 1.08 um are dropped.
-blocked = halos + [monitor]
+# Segments are snapped to the site grid and slivers under 1.08 um are dropped. A row whose supply rail runs within
+# the M1 spacing of the keep-out is cut too, because the grid drops that rail over the keep-out and the cells
+# below it would lose their supply.
+rail_clearance = 0.009 + 0.018
+blocked = halos + [(monitor[0], monitor[1] - rail_clearance, monitor[2], monitor[3] + rail_clearance)]
 minimum_segment = 1.08
 site = block.getRows()[0].getSite()
 kept = 0
