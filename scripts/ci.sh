@@ -19,27 +19,61 @@ verdict() {
     grep -qE "^SIGNOFF (PASS|PARTIAL)" "$log"
 }
 
-# Run the function checks of both blocks beside the flow
-run_step model python3 model/test_model.py
-declare -A function_jobs
-for block in "$released" "$derivative"; do
-    {
-        verdict "build/ci/$block.function.txt" signoff run "signoff/$block.toml" \
-            --only lock,design,bench,coverage,mutants --out "build/$block/signoff_function" -j 4
-        status=$?
-        echo "ci: $block function checks finished after $SECONDS s"
-        exit "$status"
-    } > "build/ci/$block.function.log" 2>&1 &
-    function_jobs[$block]=$!
-done
+# Start a group of steps in the background, with its own log and step counts
+declare -A group_jobs
+start_group() {
+    local name="$1"
+    shift
+    (
+        step_prefix="ci: $name"
+        passed=0
+        failed=0
+        failures=()
+        "$@"
+        echo "ci: $name finished after $SECONDS s"
+        finish_steps
+    ) > "build/ci/$name.group.log" 2>&1 &
+    group_jobs[$name]=$!
+}
 
-# Check the released outline on its own synthesis
+# Wait for a group, show its steps and count it as one step
+collect_group() {
+    local name="$1" status=0
+    wait "${group_jobs[$name]}" || status=$?
+    grep -vE "^\[" "build/ci/$name.group.log" | grep -E "^ci: |^    " || true
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+# Function checks of one block
+function_checks() {
+    local block="$1"
+    run_step "$block.signoff-function" verdict "build/ci/$block.function.txt" signoff run "signoff/$block.toml" \
+        --only lock,design,bench,coverage,mutants --out "build/$block/signoff_function" -j 4
+    sed 's/^/    /' "build/ci/$block.function.txt" | grep -E "^ +(PASS|FAIL|OPEN|figures|SIGNOFF)"
+}
+
+# Released outline on its own synthesis
 # A shared script that moved the released block's outline or pins fails here, before any layout run.
-run_step "$released.floorplan" make BLOCK="$released" THREADS="$threads" floorplan
-run_step "$released.check-floorplan" make BLOCK="$released" THREADS="$threads" \
-    CHECK_DB="build/$released/2_1_floorplan.odb" CHECK_STAGE=--floorplan check-floorplan
-run_step "$released.early" verdict "build/ci/$released.early.txt" signoff run "signoff/$released.toml" \
-    --early "build/$released/1_synth.v" --out "build/$released/signoff_early" -j 4
+released_checks() {
+    run_step "$released.floorplan" make BLOCK="$released" THREADS="$threads" floorplan
+    run_step "$released.check-floorplan" make BLOCK="$released" THREADS="$threads" \
+        CHECK_DB="build/$released/2_1_floorplan.odb" CHECK_STAGE=--floorplan check-floorplan
+    run_step "$released.early" verdict "build/ci/$released.early.txt" signoff run "signoff/$released.toml" \
+        --early "build/$released/1_synth.v" --out "build/$released/signoff_early" -j 2
+    run_step "$released.reset-xcheck" make BLOCK="$released" reset-xcheck
+    run_step "$released.latency" make BLOCK="$released" latency
+}
+
+# Run the model tests, then the function checks and the released block's checks beside the flow
+run_step model python3 model/test_model.py
+start_group "$released.function" function_checks "$released"
+start_group "$derivative.function" function_checks "$derivative"
+start_group "$released.checks" released_checks
 
 # Run the derivative's flow through global placement and scan stitching
 # Repair and detailed placement are left to make signoff, which runs these checks in full on the final
@@ -53,25 +87,13 @@ run_step "$derivative.check-floorplan" make BLOCK="$derivative" THREADS="$thread
 run_step "$derivative.early" verdict "build/ci/$derivative.early.txt" signoff run "signoff/$derivative.toml" \
     --early "$stitched" --out "build/$derivative/signoff_early" -j 4
 run_step "$derivative.scan-shift" make BLOCK="$derivative" THREADS="$threads" CHECK_DB="$stitched" scan-shift
-
-# Run the reset and latency checks of both blocks
-for block in "$released" "$derivative"; do
-    run_step "$block.reset-xcheck" make BLOCK="$block" reset-xcheck
-    run_step "$block.latency" make BLOCK="$block" latency
-done
-
-# Collect the function checks
-collect_function() {
-    local block="$1" status=0
-    wait "${function_jobs[$block]}" || status=$?
-    tail -n 30 "build/ci/$block.function.log"
-    return "$status"
-}
+run_step "$derivative.reset-xcheck" make BLOCK="$derivative" reset-xcheck
+run_step "$derivative.latency" make BLOCK="$derivative" latency
 echo "ci: flow and its checks finished after $SECONDS s"
-for block in "$released" "$derivative"; do
-    run_step "$block.signoff-function" collect_function "$block"
-    grep -E "^(PASS|FAIL|OPEN)|figures|SIGNOFF" "build/ci/$block.function.log" | sed "s/^/    $block: /"
-    grep "^ci: $block function checks finished" "build/ci/$block.function.log"
+
+# Collect the background groups
+for name in "$released.checks" "$released.function" "$derivative.function"; do
+    collect_group "$name"
 done
 
 finish_steps

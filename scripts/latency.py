@@ -38,7 +38,7 @@ def run(command, log_path, timeout, check=True):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--work", default="build/nordend_sr/latency")
+    parser.add_argument("--work")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
@@ -49,6 +49,10 @@ def main():
     except (OSError, ValueError) as error:
         fail(f"cannot read {arguments.design}: {error}")
     base = os.path.dirname(os.path.abspath(arguments.design))
+    top = design.get("top")
+    if not top:
+        fail(f"no top named in {arguments.design}")
+    work_folder = arguments.work or os.path.join("build", top, "latency")
     sources = [os.path.join(base, name) for name in design.get("files", [])]
     missing = [path for path in sources if not os.path.isfile(path)]
     if not sources or missing:
@@ -69,14 +73,24 @@ def main():
     limit = int(limit.group(1))
     print(f"latency: specified {figure} cycles, at most {limit}", flush=True)
 
+    # Take the column count from the bench settings of the design file
+    columns = 5
+    for define in (design.get("bench") or {}).get("defines") or []:
+        name, _, value = define.partition("=")
+        if name == "BENCH_COLUMNS":
+            if not value.isdigit():
+                fail(f"BENCH_COLUMNS={value} in {arguments.design} is not a column count")
+            columns = int(value)
+    print(f"latency: measuring {top} from {arguments.design}, {columns} candidate columns expected", flush=True)
+
     # Build the testbench around the RTL
-    os.makedirs(arguments.work, exist_ok=True)
-    work = os.path.abspath(arguments.work)
+    os.makedirs(work_folder, exist_ok=True)
+    work = os.path.abspath(work_folder)
     binary = os.path.join(work, "obj", "latency_tb")
     if os.path.exists(binary):
         os.remove(binary)
     includes = [f"-I{os.path.join(base, folder)}" for folder in design.get("inc") or []]
-    defines = [f"-D{name}" for name in design.get("defines") or []]
+    defines = [f"-D{name}" for name in design.get("defines") or []] + [f"-DLATENCY_DUT={top}"]
     run(["verilator", "--binary", "--timing", "-j", str(arguments.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--x-assign", "unique", "--x-initial", "unique", "--top-module", "latency_tb",
          "--Mdir", os.path.join(work, "obj"), "-o", "latency_tb", *includes, *defines,
@@ -90,6 +104,8 @@ def main():
     status = run([binary, "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}",
                   "+verilator+error+limit+100000"], log_path, 600, check=False)
     latencies = []
+    identity = None
+    release = None
     size = None
     summary = None
     errors = []
@@ -103,14 +119,33 @@ def main():
                 latencies.append(int(found.group(3)) - int(found.group(2)))
             elif line.startswith("latency_tb:"):
                 print(f"latency: {line[len('latency_tb:'):].strip()}", flush=True)
+                found = re.search(r"resets released at (\d+) ps", line)
+                release = int(found.group(1)) if found else release
+                identity = re.search(r"ID ([0-9a-f]{8}), (\d+) candidate columns", line) or identity
                 size = re.search(r"programmed (\d+) x (\d+)", line) or size
                 summary = re.search(r"(\d+) pixels, (\d+) pairs, (\d+) columns left over", line) or summary
             elif "%Error" in line or "%Fatal" in line:
                 errors.append(line)
+
+    # Registers start random, so an assertion that fires while the resets are still low is not counted
+    early = []
+    if release is not None:
+        for line in errors:
+            found = re.match(r"\[(\d+)\] %Error", line)
+            if found and int(found.group(1)) < release:
+                early.append(line)
+        errors = [line for line in errors if line not in early]
+    for line in early[:3]:
+        print(f"latency: not counted, during reset: {line}", flush=True)
     for line in errors[:3]:
         print(f"latency: {line}", flush=True)
-    if size is None or summary is None:
+    if identity is None or size is None or summary is None:
         fail(f"the testbench did not finish its frame, see {log_path}")
+
+    # Check that the block is the one the design file names
+    block_id = int(identity.group(1), 16)
+    if block_id & 0xFF != columns or int(identity.group(2)) != columns:
+        fail(f"ID {block_id:08x} and a pipeline of {identity.group(2)} candidate columns, expected {columns}")
     pairs = 2 * int(size.group(1)) * int(size.group(2))
     if len(latencies) != pairs or int(summary.group(2)) != pairs or int(summary.group(3)) != 0:
         fail(f"{len(latencies)} odd pixels matched to completing columns, expected {pairs} and none left over")

@@ -1,4 +1,18 @@
 // Nordend-SR top-level testbench
+
+// Block under test and its case folder
+// The released block needs no define. A derivative names its top, its case folder and its
+// CANDIDATE_COLUMNS, which sets the ID register and the line time that the bench expects.
+`ifndef BENCH_DUT
+`define BENCH_DUT nordend_sr
+`endif
+`ifndef BENCH_CASES
+`define BENCH_CASES "tests/cases/"
+`endif
+`ifndef BENCH_COLUMNS
+`define BENCH_COLUMNS 5
+`endif
+
 module nordend_sr_tb;
 
   localparam int InDepth = 1 << 17;
@@ -9,6 +23,13 @@ module nordend_sr_tb;
   localparam int RacePoints = 64;
   localparam logic [15:0] EndWord = 16'hFFFF;
   localparam int ErrorPrintLimit = 12;
+
+  // Figures of the block's column count
+  localparam int Columns = `BENCH_COLUMNS;
+  localparam int Reach = (Columns - 1) / 2 + 2;
+  localparam int FullWidth = 1936;
+  localparam int LineCycles = 2 * (FullWidth + 2 * Reach);
+  localparam logic [31:0] BlockId = {16'h4E53, 8'h01, 8'(Columns)};
 
   localparam logic [11:0] RegId = 12'h000;
   localparam logic [11:0] RegCtrl = 12'h004;
@@ -59,7 +80,7 @@ module nordend_sr_tb;
   logic scan_en;
   logic [7:0] scan_in, scan_out;
 
-  nordend_sr dut (
+  `BENCH_DUT dut (
     .core_clk, .reg_clk, .core_rst_n, .reg_rst_n,
     .in_valid, .in_ready, .in_data, .in_sof, .in_eol,
     .out_valid, .out_ready, .out_data, .out_sof, .out_eol,
@@ -563,7 +584,7 @@ module nordend_sr_tb;
   endfunction
 
   task automatic check_register_defaults();
-    read_expect(RegId, 32'h4E53_0105, '1, Okay);
+    read_expect(RegId, BlockId, '1, Okay);
     read_expect(RegCtrl, 32'h0, '1, Okay);
     read_expect(RegWidth, 32'd1936, '1, Okay);
     read_expect(RegHeight, 32'd2160, '1, Okay);
@@ -685,7 +706,7 @@ module nordend_sr_tb;
     read_expect(RegCtrl, 32'h0, '1, Okay);
     read_expect(RegWidth, 32'd960, '1, Okay);
     write_expect(RegId, 32'hFFFF_FFFF, 4'hF, Okay);
-    read_expect(RegId, 32'h4E53_0105, '1, Okay);
+    read_expect(RegId, BlockId, '1, Okay);
 
     // check WIDTH and HEIGHT ranges
     $display("axi: geometry ranges");
@@ -1168,7 +1189,7 @@ module nordend_sr_tb;
     foreach (in_words[i]) in_words[i] = EndWord;
     foreach (out_words[i]) out_words[i] = EndWord;
     foreach (script[i]) script[i] = '1;
-    path = {"tests/cases/", case_name};
+    path = {`BENCH_CASES, case_name};
     $readmemh({path, "_in.hex"}, in_words);
     $readmemh({path, "_out.hex"}, out_words);
     $readmemh({path, "_script.hex"}, script);
@@ -1198,6 +1219,10 @@ module nordend_sr_tb;
     $display("line time over %0d lines: mean %0.2f, shortest %0d, longest %0d cycles",
              lines - 1, real'(span) / (lines - 1), shortest, longest);
     $display("FIGURE line_cycles %0d", (span + lines - 2) / (lines - 1));
+
+    // expect 2 x (W + 2r) cycles for every full-width line
+    if (shortest != LineCycles || longest != LineCycles)
+      fail($sformatf("line time %0d to %0d cycles, expected %0d at reach %0d", shortest, longest, LineCycles, Reach));
   endtask
 
   // Main sequence
@@ -1234,6 +1259,7 @@ module nordend_sr_tb;
     starve_in = test_name == "stalls";
     if (test_name == "workload") max_edges = 200000;
     $display("run %s seed %0d phase %0d, core_clk %0.6f ns", test_name, seed, align_parity, period_ns);
+    $display("block of %0d candidate columns, ID %08h, cases in %s", Columns, BlockId, `BENCH_CASES);
     load_case();
 
     // release both resets

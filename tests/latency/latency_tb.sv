@@ -2,7 +2,42 @@
 
 `timescale 1ps/1ps
 
+`ifndef LATENCY_DUT
+`define LATENCY_DUT nordend_sr
+`endif
+
+// Completing columns seen inside the pixel pipeline
+package latency_emits;
+    int emit_edges [$];
+    int columns = 0;
+    logic measuring = 1'b0;
+    int core_edge = 0;
+endpackage
+
+// The probe is bound into the pipeline, so it finds window_emit under any top.
+module latency_probe #(
+    parameter int COLUMNS = 0
+) (
+    input logic clk,
+    input logic window_emit
+);
+
+    initial latency_emits::columns = COLUMNS;
+
+    always @(negedge clk)
+        if (latency_emits::measuring && window_emit)
+            latency_emits::emit_edges.push_back(latency_emits::core_edge);
+
+endmodule
+
+bind pixel_pipeline latency_probe #(.COLUMNS(CANDIDATE_COLUMNS)) u_latency_probe (
+    .clk         (clk),
+    .window_emit (window_emit)
+);
+
 module latency_tb;
+
+    import latency_emits::*;
 
     localparam int Width = 16;
     localparam int Height = 8;
@@ -32,13 +67,15 @@ module latency_tb;
     logic [31:0] s_axi_wdata = '0;
     logic        s_axi_bvalid;
     logic [1:0]  s_axi_bresp;
+    logic        s_axi_arvalid = 1'b0;
     logic        s_axi_arready;
+    logic [11:0] s_axi_araddr = '0;
     logic        s_axi_rvalid;
     logic [31:0] s_axi_rdata;
     logic [1:0]  s_axi_rresp;
     logic [7:0]  scan_out;
 
-    nordend_sr dut (
+    `LATENCY_DUT dut (
         .core_clk      (core_clk),
         .reg_clk       (reg_clk),
         .core_rst_n    (core_rst_n),
@@ -64,9 +101,9 @@ module latency_tb;
         .s_axi_bvalid  (s_axi_bvalid),
         .s_axi_bready  (1'b1),
         .s_axi_bresp   (s_axi_bresp),
-        .s_axi_arvalid (1'b0),
+        .s_axi_arvalid (s_axi_arvalid),
         .s_axi_arready (s_axi_arready),
-        .s_axi_araddr  (12'd0),
+        .s_axi_araddr  (s_axi_araddr),
         .s_axi_arprot  (3'd0),
         .s_axi_rvalid  (s_axi_rvalid),
         .s_axi_rready  (1'b1),
@@ -85,8 +122,6 @@ module latency_tb;
             #470 core_clk = 1'b0;
         end
 
-    int core_edge = 0;
-
     always @(posedge core_clk) begin
         core_edge++;
         if (core_edge > Watchdog)
@@ -95,22 +130,18 @@ module latency_tb;
 
     // Pair every completing column with the odd pixel that it produces
     // Registers start random, so nothing is recorded until the reset has cleared the pipeline.
-    int emits [$];
     int pixels = 0;
     int pairs = 0;
-    logic measuring = 1'b0;
 
     always @(negedge core_clk) begin
-        if (measuring && dut.u_pixel_pipeline.window_emit)
-            emits.push_back(core_edge);
         if (measuring && out_valid) begin
             if (out_sof && pixels != 0)
                 $fatal(1, "latency_tb: out_sof on pixel %0d", pixels);
             if (pixels % 2 == 1) begin
-                if (emits.size() == 0)
+                if (emit_edges.size() == 0)
                     $fatal(1, "latency_tb: odd pixel %0d left without a completing column", pixels);
-                $display("pair %0d emit %0d valid %0d", pairs, emits[0], core_edge);
-                void'(emits.pop_front());
+                $display("pair %0d emit %0d valid %0d", pairs, emit_edges[0], core_edge);
+                void'(emit_edges.pop_front());
                 pairs++;
             end
             pixels++;
@@ -146,14 +177,37 @@ module latency_tb;
             $fatal(1, "latency_tb: write of %h to %h answered %0d", data, address, s_axi_bresp);
     endtask
 
+    // Read one register
+    task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+        reg_boundary();
+        s_axi_araddr = address;
+        s_axi_arvalid = 1'b1;
+        while (!s_axi_arready)
+            reg_boundary();
+        reg_boundary();
+        s_axi_arvalid = 1'b0;
+        while (!s_axi_rvalid)
+            reg_boundary();
+        if (s_axi_rresp != 2'd0)
+            $fatal(1, "latency_tb: read of %h answered %0d", address, s_axi_rresp);
+        data = s_axi_rdata;
+    endtask
+
+    logic [31:0] block_id;
+
     initial begin
         // Reset both domains
         repeat (4) @(posedge reg_clk);
         reg_boundary();
         core_rst_n = 1'b1;
         reg_rst_n = 1'b1;
+        $display("latency_tb: resets released at %0d ps", $time);
         repeat (8) @(negedge core_clk);
         measuring = 1'b1;
+
+        // Identify the block
+        read_register(12'h000, block_id);
+        $display("latency_tb: ID %08h, %0d candidate columns in the pipeline", block_id, columns);
 
         // Program a small frame and enable the core
         write_register(12'h00C, Width);
@@ -178,7 +232,7 @@ module latency_tb;
 
         wait (pixels == OutputPixels);
         repeat (40) @(negedge core_clk);
-        $display("latency_tb: %0d pixels, %0d pairs, %0d columns left over", pixels, pairs, emits.size());
+        $display("latency_tb: %0d pixels, %0d pairs, %0d columns left over", pixels, pairs, emit_edges.size());
         $finish;
     end
 
