@@ -2,7 +2,6 @@
 
 TOP = nordend_sr
 DESIGN = design.json
-SIGNOFF_CONFIG = signoff/nordend_sr.toml
 POWER_SOURCES = signoff/power_sources.toml
 
 # Outline, frozen with the RTL and locked with the pin view
