@@ -18,8 +18,9 @@ YOSYS ?= yosys
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-VIEW ?= $(BUILD)/view
-NETLIST ?= $(BUILD)/1_synth.v
+# Block results, never taken from the environment, where a make for the other block may have left them
+VIEW = $(BUILD)/view
+NETLIST = $(BUILD)/1_synth.v
 SDC_FUNC ?= constraints/func.sdc
 SDC_SHIFT ?= constraints/shift.sdc
 
