@@ -163,10 +163,17 @@ clock-report: $(BUILD)/6_final.odb
 	    | tee -a $(LOGS)/clock_report.log | grep -E "^clocks:|ERROR|kB peak" | tee -a $(BUILD)/reports/6_clocks.rpt; \
 	done
 
-# Hold buffers by endpoint and cause on the final layout at FF
+# Hold buffer causes on the final layout, one corner and mode a session, then merged
+HOLD_RUNS = SS_func TT_func FF_func SS_shift TT_shift FF_shift
 hold-report: $(BUILD)/6_final.odb
-	$(RUN) CORNER=FF INPUT_DB=$< INPUT_SPEF=$(BUILD)/6_final.spef $(OPENROAD_RUN) flow/hold_report.tcl 2>&1 \
-	  | tee $(LOGS)/hold_report.log | grep -E "^hold:|Error|ERROR|kB peak" | tee $(BUILD)/reports/6_hold.rpt
+	@rm -f $(BUILD)/reports/6_hold.rpt $(BUILD)/reports/6_hold_*.tsv $(LOGS)/hold_report.log
+	for run in $(HOLD_RUNS); do \
+	  $(RUN) CORNER=$${run%_*} MODE=$${run#*_} INPUT_DB=$< INPUT_SPEF=$(BUILD)/6_final.spef \
+	    HOLD_TABLE=$(BUILD)/reports/6_hold_$$run.tsv $(OPENROAD_RUN) flow/hold_report.tcl 2>&1 \
+	    | tee -a $(LOGS)/hold_report.log | grep -E "^hold:|Error|ERROR|kB peak" | tee -a $(BUILD)/reports/6_hold.rpt; \
+	done
+	$(PYTHON) flow/hold_merge.py $(foreach run,$(HOLD_RUNS),$(BUILD)/reports/6_hold_$(run).tsv) \
+	  | tee -a $(BUILD)/reports/6_hold.rpt
 
 # Scan enable slack in shift on the final layout, one corner a session
 scan-enable-report: $(BUILD)/6_final.odb

@@ -1,47 +1,67 @@
 # Nordend-SR hold buffer causes
 
 # Check the inputs
-foreach name {INPUT_DB INPUT_SPEF VIEW SDC_FUNC CORNER} {
+foreach name {INPUT_DB INPUT_SPEF VIEW CORNER MODE TOP HOLD_TABLE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "hold: $name is not set"
   }
 }
-foreach name {INPUT_DB INPUT_SPEF SDC_FUNC} {
+set mode $::env(MODE)
+if {![dict exists {func SDC_FUNC shift SDC_SHIFT} $mode]} {
+  error "hold: MODE $mode is neither func nor shift"
+}
+set sdc_variable [dict get {func SDC_FUNC shift SDC_SHIFT} $mode]
+if {![info exists ::env($sdc_variable)] || $::env($sdc_variable) eq ""} {
+  error "hold: $sdc_variable is not set"
+}
+foreach name [list INPUT_DB INPUT_SPEF $sdc_variable] {
   if {![file isfile $::env($name)]} {
     error "hold: $name $::env($name) does not exist"
   }
 }
 set corner $::env(CORNER)
+set run "$corner $mode"
 set libs [lsort [glob -nocomplain $::env(VIEW)/lib/$corner/*.lib]]
 if {[llength $libs] == 0} {
   error "hold: no Liberty files in $::env(VIEW)/lib/$corner"
 }
 
 # Load the layout
-utl::report "hold: $corner reading [file tail $::env(INPUT_DB)] and [file tail $::env(INPUT_SPEF)]"
+utl::report "hold: $run reading [file tail $::env(INPUT_DB)], [file tail $::env(INPUT_SPEF)] and [file tail $::env($sdc_variable)]"
 read_db $::env(INPUT_DB)
+if {[[ord::get_db_block] getName] ne $::env(TOP)} {
+  error "hold: [file tail $::env(INPUT_DB)] holds [[ord::get_db_block] getName], not $::env(TOP)"
+}
 foreach lib $libs {
   read_liberty $lib
 }
 read_spef $::env(INPUT_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env($sdc_variable)
 
 # Find the hold buffers
+# Match the last name only, so that a buffer under an instance prefix (u_sr/holdN in nordend_sr_c7) counts too.
+proc is_hold_buffer {name} {
+  return [regexp {(^|/)hold[0-9]+$} $name]
+}
 set found 0
+set buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match hold* [$inst getName]]} {
+  if {[is_hold_buffer [$inst getName]]} {
     incr found
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] == 1} {
+      lappend buffers [get_full_name $cell]
+    }
   }
 }
-set buffers {}
-foreach cell [get_cells -quiet hold*] {
-  lappend buffers [get_full_name $cell]
-}
 if {[llength $buffers] != $found} {
-  error "hold: the database holds $found hold buffers, the timer sees [llength $buffers]"
+  error "hold: the database holds $found hold buffers, the timer finds [llength $buffers]"
 }
-utl::report "hold: $corner $found hold buffers"
+if {$found == 0} {
+  error "hold: [file tail $::env(INPUT_DB)] holds no hold buffers"
+}
+utl::report "hold: $run $found hold buffers"
 
 # Check that every hold buffer net has extracted parasitics
 set scene [sta::cmd_scene]
@@ -65,7 +85,7 @@ if {[llength $bare] > 0} {
   error "hold: [llength $bare] hold buffer pins have no parasitics from [file tail $::env(INPUT_SPEF)],\
     for example [lrange $bare 0 4]"
 }
-utl::report "hold: $corner parasitics present on all [expr {2 * $found}] hold buffer pins"
+utl::report "hold: $run parasitics present on all [expr {2 * $found}] hold buffer pins"
 
 # Read back the hold uncertainty of each clock
 # OpenSTA has no query for it, so the SDC is written to a temporary file and parsed. The CRPR
@@ -137,7 +157,7 @@ foreach name $buffers {
   lappend all_endpoints {*}[endpoints $name]
 }
 set all_endpoints [lsort -unique $all_endpoints]
-utl::report "hold: $corner $hops hops from one hold buffer to the next, [llength $all_endpoints] endpoints"
+utl::report "hold: $run $hops hops from one hold buffer to the next, [llength $all_endpoints] endpoints"
 
 # Classify each endpoint
 # "other" is an input of a combinational cell. Every other pin stops the report, so that a
@@ -310,7 +330,7 @@ proc path_record {points} {
   set run_start ""
   foreach item $cells {
     lassign $item cell arrive leave pin
-    if {[string match hold* $cell]} {
+    if {[is_hold_buffer $cell]} {
       lappend holds $cell
       if {$run_start eq ""} {
         set run_start $arrive
@@ -354,7 +374,7 @@ foreach pin_name $all_endpoints {
     lappend ends $object($pin_name)
   }
 }
-utl::report "hold: $corner finding the worst hold paths to [llength $ends] endpoints"
+utl::report "hold: $run finding the worst hold paths to [llength $ends] endpoints"
 if {[llength $ends] > 0} {
   set raw {}
   foreach path [find_timing_paths -path_delay min -to $ends -group_path_count [expr {$depth * [llength $ends]}] \
@@ -367,7 +387,7 @@ if {[llength $ends] > 0} {
 }
 
 # Search through each logic input on its own, because a shared search keeps only one path per endpoint
-utl::report "hold: $corner finding the worst hold paths through [llength $through] logic cell inputs"
+utl::report "hold: $run finding the worst hold paths through [llength $through] logic cell inputs"
 set done 0
 foreach pin_name $through {
   set raw {}
@@ -380,7 +400,7 @@ foreach pin_name $through {
   }
   incr done
   if {$done % 200 == 0} {
-    utl::report "hold: $corner $done of [llength $through] logic cell inputs"
+    utl::report "hold: $run $done of [llength $through] logic cell inputs"
   }
 }
 foreach pin_name $all_endpoints {
@@ -427,6 +447,7 @@ foreach name $buffers {
     dict set others [dict get $record endpoint] $record
   }
   incr by_cause($cause)
+  set buffer_cause($name) $cause
   if {$cause ne "chain" && [dict get $record buffers_only]} {
     incr buffers_only
   }
@@ -440,7 +461,7 @@ if {$judged != $found} {
   error "hold: $judged buffers judged by cause, $found found"
 }
 
-# Estimate each buffer on core_clk paths without hold buffers and without skew
+# Estimate each buffer without hold buffers, and on core_clk paths also without skew
 set launch_kinds {register line_store port}
 set launch_label {register "launched by a register" line_store "launched by a line store" port "launched by an input port"}
 foreach item $launch_kinds {
@@ -449,13 +470,14 @@ foreach item $launch_kinds {
   set miss($item) 0
 }
 set not_assessed 0
+set needed 0
 foreach name $buffers {
   set least 1e9
   set unbuffered 1e9
+  set core_only 1
   foreach pin_name $reach($name) {
     if {[dict get $worst($pin_name) start_clock] ne "core_clk" || [dict get $worst($pin_name) end_clock] ne "core_clk"} {
-      set least ""
-      break
+      set core_only 0
     }
     foreach record $paths($pin_name) {
       set free [expr {[dict get $record slack] - [dict get $record added]}]
@@ -466,9 +488,17 @@ foreach name $buffers {
       set least [expr {min($least, $free)}]
     }
   }
-  if {$least eq ""} {
+  set without($name) $unbuffered
+  if {$unbuffered < 0} {
+    incr needed
+  }
+  if {!$core_only} {
+    set zero_skew($name) ""
     incr not_assessed
-  } elseif {$least >= 0} {
+    continue
+  }
+  set zero_skew($name) $least
+  if {$least >= 0} {
     incr meet([dict get $cause_of($name) start_kind])
     if {$unbuffered >= 0} {
       incr spare([dict get $cause_of($name) start_kind])
@@ -479,75 +509,97 @@ foreach name $buffers {
 }
 
 # Report the endpoint kinds
-utl::report [format "hold: %s %-34s %10s %12s %10s" $corner "endpoint kind" "drives it" "counted once" endpoints]
+utl::report [format "hold: %s %-34s %10s %12s %10s" $run "endpoint kind" "drives it" "counted once" endpoints]
 foreach item $kinds {
-  utl::report [format "hold: %s %-34s %10d %12d %10d" $corner [dict get $kind_label $item] \
+  utl::report [format "hold: %s %-34s %10d %12d %10d" $run [dict get $kind_label $item] \
     $serving($item) $sole($item) $pin_count($item)]
 }
-utl::report [format "hold: %s %-34s %10s %12d %10s" $corner "several kinds" - $several -]
-utl::report [format "hold: %s %-34s %10s %12d %10d" $corner "hold buffers" - $found [llength $all_endpoints]]
-utl::report "hold: $corner drives it counts every buffer that reaches the kind, so a buffer that serves several kinds\
+utl::report [format "hold: %s %-34s %10s %12d %10s" $run "several kinds" - $several -]
+utl::report [format "hold: %s %-34s %10s %12d %10d" $run "hold buffers" - $found [llength $all_endpoints]]
+utl::report "hold: $run drives it counts every buffer that reaches the kind, so a buffer that serves several kinds\
   is in each of their rows. counted once puts such a buffer in the several kinds row only, so that column adds up\
   to the hold buffers."
 
 # Report the causes
-utl::report [format "hold: %s %-38s %8s" $corner cause buffers]
+utl::report [format "hold: %s %-38s %8s" $run cause buffers]
 foreach item $causes {
-  utl::report [format "hold: %s %-38s %8d" $corner [dict get $cause_label $item] $by_cause($item)]
+  utl::report [format "hold: %s %-38s %8d" $run [dict get $cause_label $item] $by_cause($item)]
 }
-utl::report [format "hold: %s %-38s %8d" $corner "hold buffers" $found]
-utl::report "hold: $corner each buffer is judged on the worst hold path through its endpoints and counted once,\
+utl::report [format "hold: %s %-38s %8d" $run "hold buffers" $found]
+utl::report "hold: $run each buffer is judged on the worst hold path through its endpoints and counted once,\
   under the first cause in the order above that matches"
-utl::report "hold: $corner chain hops: [dict get $chain_split later] capture later than launch,\
+utl::report "hold: $run chain hops: [dict get $chain_split later] capture later than launch,\
   [dict get $chain_split not_later] capture not later, [dict get $chain_split crossing] between core_clk and reg_clk"
 set directions {}
 dict for {direction count} $offset_split {
   lappend directions "$count $direction"
 }
-utl::report "hold: $corner reg_clk offset: [expr {[llength $directions] ? [join $directions {, }] : {none}}]"
-utl::report "hold: $corner $buffers_only buffers outside the chain hops have no logic cell on their worst path either,\
+utl::report "hold: $run reg_clk offset: [expr {[llength $directions] ? [join $directions {, }] : {none}}]"
+utl::report "hold: $run $buffers_only buffers outside the chain hops have no logic cell on their worst path either,\
   only buffers or inverters that are not hold buffers"
 utl::report [format "hold: %s skew is the capture latency less CRPR (up to %.1f ps) less the launch latency,\
-  and an input port launches at its reference register's latency" $corner $crpr_most]
+  and an input port launches at its reference register's latency" $run $crpr_most]
 if {[dict size $others] == 0} {
-  utl::report "hold: $corner other cause: none"
+  utl::report "hold: $run other cause: none"
 }
 set listed 0
 foreach endpoint [lsort [dict keys $others]] {
   if {[incr listed] > 5} break
   set record [dict get $others $endpoint]
-  utl::report [format "hold: %s other cause at %s from %s, slack %.1f ps, skew %.1f ps" $corner $endpoint \
+  utl::report [format "hold: %s other cause at %s from %s, slack %.1f ps, skew %.1f ps" $run $endpoint \
     [dict get $record start] [dict get $record slack] [dict get $record skew]]
 }
 
 # Report the skew estimate
 set hold_uncertainty [format %.1f [dict get $uncertainty core_clk]]
-utl::report [format "hold: %s %-36s %8s %10s %10s %10s" $corner "core_clk paths, estimate" \
+utl::report [format "hold: %s %-36s %8s %10s %10s %10s" $run "core_clk paths, estimate" \
   buffers "zero skew" "any skew" "would not"]
 set total(meet) 0
 set total(spare) 0
 set total(miss) 0
 foreach item $launch_kinds {
-  utl::report [format "hold: %s %-36s %8d %10d %10d %10d" $corner [dict get $launch_label $item] \
+  utl::report [format "hold: %s %-36s %8d %10d %10d %10d" $run [dict get $launch_label $item] \
     [expr {$meet($item) + $miss($item)}] [expr {$meet($item) - $spare($item)}] $spare($item) $miss($item)]
   incr total(meet) $meet($item)
   incr total(spare) $spare($item)
   incr total(miss) $miss($item)
 }
-utl::report [format "hold: %s %-36s %8d %10d %10d %10d" $corner total [expr {$total(meet) + $total(miss)}] \
+utl::report [format "hold: %s %-36s %8d %10d %10d %10d" $run total [expr {$total(meet) + $total(miss)}] \
   [expr {$total(meet) - $total(spare)}] $total(spare) $total(miss)]
-utl::report [format "hold: %s %-36s %8d" $corner "not assessed (a path touches reg_clk)" $not_assessed]
+utl::report [format "hold: %s %-36s %8d" $run "not assessed (a path touches reg_clk)" $not_assessed]
 if {$total(meet) + $total(miss) + $not_assessed != $found} {
   error "hold: [expr {$total(meet) + $total(miss) + $not_assessed}] buffers in the estimate, $found found"
 }
-utl::report "hold: $corner zero skew: the endpoints would meet hold without their hold buffers only once the skew is gone,\
+utl::report "hold: $run zero skew: the endpoints would meet hold without their hold buffers only once the skew is gone,\
   so these buffers exist because of the core_clk skew ([expr {$meet(register) - $spare(register)}] of them\
   between registers, the rest from a line store or a port). any skew: they would meet without their hold buffers\
   as the clocks are now. would not: they still miss at zero skew."
-utl::report "hold: $corner this is an estimate. Each of the $depth worst paths through an endpoint keeps its slack less the\
+utl::report "hold: $run this is an estimate. Each of the $depth worst paths through an endpoint keeps its slack less the\
   cell delays of its hold buffers and the wire between chained hold buffers, plus the capture latency less CRPR less\
   the launch latency for zero skew where it runs from core_clk to core_clk. A buffer meets when every path through\
   every endpoint it serves ends at 0 ps or more, with the SDC's $hold_uncertainty ps hold uncertainty still in the slack."
-utl::report "hold: $corner the estimate leaves out the wire into and out of each run of hold buffers, which is kept\
+utl::report "hold: $run the estimate leaves out the wire into and out of each run of hold buffers, which is kept\
   although the original net would differ, the driver's lighter load and the changed slews, the hold time's change\
   with slew, and paths to the same endpoint beyond the $depth worst ones."
+
+# Report which buffers this corner and mode needs
+utl::report [format "hold: %s %d buffers needed, %d not needed" $run $needed [expr {$found - $needed}]]
+utl::report "hold: $run a buffer is needed when a path through one of its endpoints, less the delay of its hold buffers\
+  as in the estimate above but on any clock and with the skew as it is, ends below 0 ps"
+
+# Write one line for each buffer, for the merge of all corners and modes
+set table [open $::env(HOLD_TABLE) w]
+puts $table [join {buffer corner mode cause start_kind start_clock end_clock kinds slack without zero_skew} \t]
+foreach name $buffers {
+  set record $cause_of($name)
+  set served {}
+  foreach pin_name $reach($name) {
+    lappend served $kind($pin_name)
+  }
+  set zero [expr {$zero_skew($name) eq "" ? "-" : [format %.2f $zero_skew($name)]}]
+  puts $table [join [list $name $corner $mode $buffer_cause($name) [dict get $record start_kind] [dict get $record start_clock] \
+    [dict get $record end_clock] [join [lsort -unique $served] ,] [format %.2f [dict get $record slack]] \
+    [format %.2f $without($name)] $zero] \t]
+}
+close $table
+utl::report "hold: $run wrote [llength $buffers] buffers to [file tail $::env(HOLD_TABLE)]"
