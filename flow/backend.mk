@@ -66,7 +66,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	  | tee $(LOGS)/6_gds.log | { grep -E "^final:|ERROR|kB peak" || true; }
 
 # Layout picture
-picture: doc/layout.png
-doc/layout.png: $(BUILD)/6_final.odb
+picture: $(PICTURE)
+$(PICTURE): $(BUILD)/6_final.odb
 	$(RUN) QT_QPA_PLATFORM=offscreen STEP=picture INPUT_DB=$< OUTPUT_PNG=$@ $(OPENROAD) -no_init -no_splash -gui \
 	  -threads $(THREADS) flow/finish.tcl 2>&1 | tee $(LOGS)/6_picture.log | { grep -E "^final:|ERROR|kB peak" || true; }

@@ -2,6 +2,7 @@
 
 TOP = nordend_sr
 DESIGN = design.json
+PICTURE = doc/layout.png
 POWER_SOURCES = signoff/power_sources.toml
 
 # Outline, frozen with the RTL and locked with the pin view

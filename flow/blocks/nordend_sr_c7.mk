@@ -2,6 +2,7 @@
 
 TOP = nordend_sr_c7
 DESIGN = design_c7.json
+PICTURE = doc/layout_c7.png
 POWER_SOURCES = signoff/nordend_sr_c7.power_sources.toml
 
 # Outline, derived at 53% from the first synthesis and fixed from the first full pass on
