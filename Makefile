@@ -8,7 +8,8 @@ SHELL := /bin/bash
 BLOCK ?= nordend_sr
 include flow/blocks/$(BLOCK).mk
 
-BUILD ?= build/$(BLOCK)
+# The build folder follows the block, never the environment, where a make for the other block may have left it
+BUILD = build/$(BLOCK)
 THREADS ?= 8
 TIME_LIMIT ?= 7200
 PLACE_DENSITY ?= 0.60
@@ -18,7 +19,6 @@ YOSYS ?= yosys
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# Block results, never taken from the environment, where a make for the other block may have left them
 VIEW = $(BUILD)/view
 NETLIST = $(BUILD)/1_synth.v
 SDC_FUNC ?= constraints/func.sdc
