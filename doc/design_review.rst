@@ -146,7 +146,7 @@ The derivative was reviewed for what breaks when the same RTL is built at seven 
      - Shared scripts were fixed to the five-column block. The latency bench instantiated ``nordend_sr`` with no parameter and ``make latency`` read ``design.json``, so the derivative would have been measured on the 15-position pipeline. ``flow/floorplan.py`` fixed the core at 192.24 x 146.88 um, which is too small for the derivative's 14,966 um2 of logic at 53%. ``scripts/check_floorplan.py`` held the sizing area at 6,771 um2 and read the area of module ``nordend_sr`` only.
      - medium
      - Each block's top, outline rule, sizing area and latency bench come from its own settings file ``flow/blocks/<block>.mk``, which the Makefile exports to every recipe. ``scripts/latency.py`` builds its bench around the top of the block's design file and fails when the ``ID`` columns field differs from ``BENCH_COLUMNS``.
-     - ``make latency`` and ``make check-floorplan`` on each block. The floorplan check on the derivative's floorplan with the settings of ``nordend_sr`` fails on core outline, synthesized cell area and east gap. The same trial for ``make latency`` (a block measured with the other block's settings) is still to be run.
+     - ``make latency`` and ``make check-floorplan`` on each block. The floorplan check on the derivative's floorplan with the settings of ``nordend_sr`` fails on core outline, synthesized cell area and east gap. ``scripts/latency.py`` on the derivative with the released block's column count fails with "ID 4e530107 and a pipeline of 7 candidate columns, expected 5".
    * - D4
      - The repository holds two designs, against the rule of one design at full size with no reduced stand-in, and two tops double ``make signoff`` from about 2.5 h to 5 h.
      - medium
@@ -156,4 +156,4 @@ The derivative was reviewed for what breaks when the same RTL is built at seven 
      - If CI builds only the derivative's flow, a change to a shared script can re-size the released outline, for example to 28,046 um2 from its release 1.1 synthesis, outside the locked 29,700 to 29,720 um2. CI then stays green until ``make signoff``.
      - low to medium
      - CI also synthesizes ``nordend_sr``, builds its floorplan and runs its floorplan check with the ``--floorplan`` option (outline, keep-out, macros, pins and layers, with scan, band and straps reported as not judged). It then runs the early sign-off of ``nordend_sr`` on the synthesized netlist.
-     - ``make ci`` on every change that lands (steps ``nordend_sr.floorplan``, ``nordend_sr.check-floorplan`` and ``nordend_sr.early``)
+     - ``make ci`` on every change that lands (steps ``nordend_sr.floorplan``, ``nordend_sr.check-floorplan`` and ``nordend_sr.early``). A floorplan of ``nordend_sr`` sized again from its release 1.1 synthesis (die 190.944 x 146.880 um, 28,046 um2) fails the floorplan check on its core outline.

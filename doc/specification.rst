@@ -522,7 +522,7 @@ The outline follows the rule of ``nordend_sr``, 53% utilization over the area le
    * - Keep-out clearance
      - 2.41 um to the mouth of the channel between line stores 0 and 1, against the 2 um rule
 
-The core height is snapped up in steps of 2.16 um (eight rows), so every macro pin lands on an M4 track, and the width in steps of 0.432 um (eight sites). The floorplan sums the cell masters of the database. The size report of sign-off reads 7,260.7 um2 for the same netlist once the eight line stores' 11,008 um2 are taken off.
+The core height is snapped up in steps of 2.16 um (eight rows), so every macro pin lands on an M4 track, and the width in steps of 0.432 um (eight sites). The floorplan sums the cell masters of the database, and the synthesis size report gives the same 7,261.1 um2 once the eight line stores' 11,007.5 um2 are taken off.
 
 The keep-out clearance is part of the derivation. With the macro row flush with the east core edge, as in ``nordend_sr``, the logic needs 28,693.9 um2 and snaps to the same core. The keep-out is then 1.63 um from the mouth of the channel between line stores 0 and 1, and ``flow/floorplan.py`` stops with ``floorplan: ERROR monitor keep-out is within 2 um of a halo or channel mouth``. The macro row therefore stands 1.08 um (20 sites) off the east core edge, which moves that mouth 1.08 um further west of the keep-out, and the sliver east of line store 7 is counted as halo. The core stays the same and the logic band starts near 53% as sized. The next step of core height (197.856 x 151.20 um) would also clear the mouth, but the band would then start at about 49%.
 

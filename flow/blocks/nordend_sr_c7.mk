@@ -12,5 +12,5 @@ CORE_SIZE = 195.264 149.040
 MACRO_EAST_GAP = 1.08
 
 # Synthesized cell area and scan growth that sized the outline
-SIZING_CELL_AREA = 7261.1
+SIZING_CELL_AREA = 7261.2
 SCAN_GROWTH_AREA = 678
