@@ -369,3 +369,25 @@ Each row is one run of the flow. Slack is at SS with 5% OCV and the 28 ps setup 
      - 7,563
      - 49,901
      - ``15_hold_recovery.rst``
+   * - sign-off 8, ``nordend_sr``
+     - RTL ``7a8f163``, flow ``e46ab51``
+     - sign-off
+     - +10.0 (SS)
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 7,427
+     - 45,214 placed
+     - ``16_derivative_c7.rst``
+   * - sign-off 8, ``nordend_sr_c7`` (first full pass)
+     - RTL ``7a8f163``, top ``3f48c9a``, flow ``e46ab51``
+     - sign-off (FAIL: clock slew at TT)
+     - +7.3 (SS)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 8,914
+     - 55,085 placed
+     - ``16_derivative_c7.rst``

@@ -35,6 +35,25 @@ Figures come from the closing sign-off run of release 1.1 (sign-off 7, `runs/15_
 
 The line stores have only a typical timing view, so every figure on their paths is an estimate.
 
+### `nordend_sr_c7`, first full pass
+
+The derivative at seven candidate columns (21 positions), core 195.264 x 149.040 um, die 199.584 x 153.360 um (30,608 um2). Figures from sign-off 8 (`runs/16_derivative_c7.rst`), which ended `SIGNOFF FAIL` on one listed miss; `nordend_sr` passed in the same run. Its RTL is that of release 1.1 with the top `rtl/nordend_sr_c7.sv`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS | >= 0 | +7.3 ps | sign-off 8 |
+| Hold at SS, TT, FF | >= 0 | +13.2, +15.7, +5.2 ps | sign-off 8 |
+| Clock slew | at most 60 ps | 73.2 ps at TT on 13 of 9,300 register clock pins (FAIL, in `signoff/pending`) | sign-off 8 |
+| Throughput | at most 4,024 cycles a line | 3,892 | sign-off 8 |
+| Latency | at most 15 | 13 | `make latency`, sign-off 8 |
+| SLVT share | at most 32% | 5.5% at the final stage | sign-off 8 |
+| Static IR drop | at most 2% | 1.72% | sign-off 8 |
+| Power at TT (estimate) | | 81.0 mW | sign-off 8 |
+| Size | about 48,000 | 46,991 cells at synthesis, 55,085 placed, 1,101 hold buffers | sign-off 8 |
+| Utilization | 53% start | logic band 53.0% at the floorplan, 58.4% final | `make check-floorplan`, sign-off 8 |
+| Scan | 8 chains, 0 to 6 within 1% | 1,268 to 1,269, chain 7 419, all shift | `make scan-shift`, sign-off 8 |
+| Placed setup before repair | within 47 ps of the period | -169.6 ps (missed, no RTL change made) | placement probe, `runs/16_derivative_c7.rst` |
+
 ## Releases
 
 | Release | Commit | RTL | Flow | Hand-off views | Runs |
@@ -68,20 +87,20 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its gate and scan stitching, then on the stitched database `signoff run --early`, the floorplan and scan check (all but the keep-out cell rule, which needs legal placement) and the scan shift simulation, and the reset X-state and latency checks |
-| `make synth` | restricted cell view and synthesis into `build/nordend_sr/1_synth.v` |
+| `make ci` | the test command: model tests, then beside each other the function checks of both blocks (`signoff run --only lock,design,bench,coverage,mutants`), the released block's synthesis, floorplan, floorplan check and `signoff run --early` on its synthesized netlist, and the derivative's flow through global placement with its gate and scan stitching, then on its stitched database `signoff run --early`, the floorplan and scan check (all but the keep-out cell rule, which needs legal placement) and the scan shift simulation, and the reset X-state and latency checks of both blocks |
+| `make synth` | restricted cell view and synthesis into `build/<block>/1_synth.v` |
 | `make place` | floorplan, power grid, scan, placement and repair |
-| `make final` | clock trees, routing, the hold ECO, fill, final database and GDS (`build/nordend_sr/6_final.gds`) |
-| `make handoff` | GDS, abstract LEF, timing models at SS, TT and FF, netlists, SPEF and mode SDCs in `build/nordend_sr/handoff/`, each read back and checked |
-| `make signoff` | everything above from the committed files, then the cell lists of every stage, the floorplan rules, scan shift, reset X-state, latency, the feed point comparison, the clock report, the scan enable report and `signoff run` in both modes at every corner |
-| `make clock-report` | insertion delays, the `reg_clk` offset, the line store lead, skew and the hold buffer count on the final layout with its parasitics, at SS and FF, into `build/nordend_sr/reports/6_clocks.rpt` |
-| `make hold-report` | every hold buffer of the final layout by the pin it drives and by cause, with an estimate of those that only the `core_clk` skew needs, at FF, into `build/nordend_sr/reports/6_hold.rpt` |
-| `make scan-enable-report` | the least setup and hold slack of the paths from `scan_en` in `shift` on the final layout, at SS and FF, into `build/nordend_sr/reports/6_scan_enable.rpt` |
+| `make final` | clock trees, routing, the hold ECO, fill, final database and GDS (`build/<block>/6_final.gds`) |
+| `make handoff` | GDS, abstract LEF, timing models at SS, TT and FF, netlists, SPEF and mode SDCs in `build/<block>/handoff/`, each read back and checked |
+| `make signoff` | for both blocks side by side, everything above from the committed files, then the cell lists of every stage, the floorplan rules, scan shift, reset X-state, latency, the feed point comparison, the clock report, the scan enable report and `signoff run` in both modes at every corner; `SIGNOFF_BLOCKS=nordend_sr_c7` selects one block, and each block's log is `build/<block>/signoff.log` |
+| `make clock-report` | insertion delays, the `reg_clk` offset, the line store lead, skew and the hold buffer count on the final layout with its parasitics, at SS and FF, into `build/<block>/reports/6_clocks.rpt` |
+| `make hold-report` | every hold buffer of the final layout by the pin it drives and by cause, and which corner and mode needs it, at SS, TT and FF in `func` and `shift`, into `build/<block>/reports/6_hold.rpt` |
+| `make scan-enable-report` | the least setup and hold slack of the paths from `scan_en` in `shift` on the final layout, at SS and FF, into `build/<block>/reports/6_scan_enable.rpt` |
 | `make prove-mutants` | k-induction proofs that surviving mutants 22 and 23 cannot change an output, each followed by a patch that must give a counterexample (outside CI) |
-| `make picture` | `doc/layout.png` from the final database |
+| `make picture` | the layout picture from the final database (`doc/layout.png`, `doc/layout_c7.png`) |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and layers |
 
-`build/` holds every result and is never committed. The stages rebuild when the content of their inputs changes. The thread count is one of the stages' settings from the supply grid on, so that a layout is only ever built at one count; any later target on a build folder, `make picture` included, must be given the `THREADS` that built it, or it rebuilds the layout from the grid on.
+Every target but `make ci` and `make signoff` works on one block, which `BLOCK` selects (`make BLOCK=nordend_sr_c7 place`); `nordend_sr` is the default. `flow/blocks/<block>.mk` holds each block's top, design file, outline rule and sizing area, and `build/<block>/` its results. `build/` holds every result and is never committed. The stages rebuild when the content of their inputs changes. The thread count is one of the stages' settings from the supply grid on, so that a layout is only ever built at one count; any later target on a build folder, `make picture` included, must be given the `THREADS` that built it, or it rebuilds the layout from the grid on.
 
 ## Documents
 
@@ -90,11 +109,16 @@ You need the tools of the `chip` machine image: Yosys with `read_slang`, OpenROA
 - `doc/integration.rst`: what the SoC must provide.
 - `doc/design_review.rst`: the review of the plan and the test that covers each finding.
 - `runs/14_area_recovery.rst`: the release 1.1 synthesis trials, hold buffer classes, power by group and closing runs.
+- `runs/16_derivative_c7.rst`: the derivative `nordend_sr_c7`: outline, placement judgement, its first full pass and sign-off 8 of both blocks, hold buffers by corner and mode, register power of release 1.1.
 - `runs/15_hold_recovery.rst`: the hold buffer trials at the tree stage and the closing runs of release 1.1's layout.
 - `runs/runs.rst`: every run with its figures, and a record of each run that decided something. `runs/signoff.csv` holds the figures of the last recorded sign-off run.
 - `handoff/`: the abstract LEF and the timing models of the final layout, which `signoff` rebuilds and compares.
 
 ## Open items
+
+- `nordend_sr_c7` fails sign-off on the clock slew at TT (73.2 ps against 60 on 13 pins), listed in `signoff/pending`. Its placed setup before repair is -169.6 ps against the aim of -47 ps; no RTL change was made, since the paths (SAD score, upscaler window) are shared with the released block. Its RTL is not frozen yet.
+- Sign-off 8 rebuilt `nordend_sr` with 948 hold buffers and timing models that differ from release 1.1's in the last digits; it still ended in `SIGNOFF PASS`, and the cause of the difference was not found. CI (`.ci/run`) took 1,094 s in a fresh clone of `29e363d` with an empty HOME.
+- The hold report on both blocks (`runs/16_derivative_c7.rst`) finds the line store chain hops needed only at SS (197 of 360 in `nordend_sr`, 47 of 449 in `nordend_sr_c7`), and 340 and 568 buffers needed at no corner or mode.
 
 - Sign-off's RTL-to-netlist check passes, but 227 of its 25,606 compare points rest on 64 random runs of 20,000 cycles rather than a proof, and it compares with `scan_en` low only; in scan mode, the scan shift simulation checks only that each chain shifts. The 227 points of the release 1.1 closing run, the same as release 1.0's, are next-state functions of these registers, as the check lists them in its `points.txt`:
 
