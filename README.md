@@ -4,7 +4,7 @@ Nordend-SR is the example-based 2x luma super-resolution engine of an 8K TV pict
 
 ![Routed layout](doc/layout.png)
 
-**Status: release 1.1, `SIGNOFF PASS` on its closing run from `make signoff` in a fresh clone with the locked limits beside it.** The RTL is frozen at `7a8f163`. Release 1.1 keeps the outline, pins, macros and power grid of release 1.0 and recovers area in synthesis: 38,854 standard cells of 6,032 um2 against 48,714 of 6,771, in the die of 196.56 x 151.20 um (29,720 um2, aspect 1.30) that the locked limits fix, as `doc/specification.rst` sets out. The full-size layout is routed, repaired by the ECO stage, filled and streamed to GDS, and the hand-off views are built from it. The tree stage regroups the scan chains along the clock tree and aims the `reg_clk` offset where the repairs before routing read it, which brought the hold buffers from 1,683 in the first release 1.1 layout to 947 (1,234 in release 1.0). In a fresh clone of `d3b2de9`, `make signoff SIGNOFF_ARGS=--record THREADS=8` built the layout in 7,468 s, passed every own check and ended in `SIGNOFF PASS` with 30 checks passed in both modes at SS, TT and FF, the `lock` item and the outline goal included (`runs/15_hold_recovery.rst`). Nothing stands in `signoff/pending`. The open items below are weaknesses that no check fails on.
+**Status: release 1.1, `SIGNOFF PASS` on its closing run from `make signoff` in a fresh clone with the locked limits beside it.** The RTL is frozen at `7a8f163`. Release 1.1 keeps the outline, pins, macros and power grid of release 1.0 and recovers area in synthesis: 38,854 standard cells of 6,032 um2 against 48,714 of 6,771, in the die of 196.56 x 151.20 um (29,720 um2, aspect 1.30) that the locked limits fix, as `doc/specification.rst` sets out. The full-size layout is routed, repaired by the ECO stage, filled and streamed to GDS, and the hand-off views are built from it. The tree stage regroups the scan chains along the clock tree and aims the `reg_clk` offset where the repairs before routing read it, which brought the hold buffers from 1,683 in the first release 1.1 layout to 947 (1,234 in release 1.0). In a fresh clone of `d3b2de9`, `make signoff SIGNOFF_ARGS=--record THREADS=8` built the layout in 7,468 s, passed every own check and ended in `SIGNOFF PASS` with 30 checks passed in both modes at SS, TT and FF, the `lock` item and the outline goal included (`runs/15_hold_recovery.rst`). `signoff/pending` holds only the clock slew miss of the derivative `nordend_sr_c7` (below). The open items below are weaknesses that no check fails on.
 
 ## Targets and results
 
@@ -130,7 +130,7 @@ Every target but `make ci` and `make signoff` works on one block, which `BLOCK` 
   The check does not say why a point stays undecided, and the set moves with the netlist. On the layout built just before the closing run it left 273 points, the 16 `score` bits of every `sad_unit`, bits 5 to 15 of `product_high` and `product_low` and bits 3 to 11 of `total` in `blend_unit`, and the same two `config_shadow` bits.
 - The `reg_clk` tree lands 63.4 ps after the `core_clk` tree at FF on the extracted final layout (137.3 ps at SS), above the architecture's plan of about 40 ps. The tree stage aims at 50 ps with placement parasitics, which read the `core_clk` tree about 18 ps late at FF, so that repair before routing sees the configuration paths meet hold: at a 40 ps aim they took 469 hold buffers in the first release 1.1 layout, now none. The status paths the other way carry 91, and the configuration paths keep 261.0 ps of setup slack at SS on the extracted final layout (`runs/15_hold_recovery.rst`).
 - The ordinary `core_clk` registers arrive from 334.4 to 408.1 ps at SS and from 175.8 to 217.5 ps at FF on the final layout. A balancing pass at the end of the tree stage cut the spread there by 36% at SS and 56% at FF on the release 1.0 netlist, but added 194 hold buffers and cost setup, so it was not carried into the flow (`runs/12_closure.rst`, `runs/12_tree_balance.patch`).
-- Release 1.1 has 947 hold buffers, against 1,234 in release 1.0 and 1,683 in its first layout. The hold report (`flow/hold_report.tcl`, which `make hold-report` runs, on a copy of the final database) puts 400 on register-to-register hops with no logic (44 of them reach a scan input), 91 on status paths from `core_clk` to `reg_clk` and 456 on skew within `core_clk`. It estimates that 156 exist only because of the `core_clk` register spread and that 532 would not be needed at FF in function mode as the clocks are; 360 of those sit behind line store outputs, and whether they serve hold at SS, TT or in shift mode was not analysed (`runs/15_hold_recovery.rst`).
+- Release 1.1 has 947 hold buffers, against 1,234 in release 1.0 and 1,683 in its first layout. The hold report (`flow/hold_report.tcl`, which `make hold-report` runs, on a copy of the final database) puts 400 on register-to-register hops with no logic (44 of them reach a scan input), 91 on status paths from `core_clk` to `reg_clk` and 456 on skew within `core_clk`. It estimates that 156 exist only because of the `core_clk` register spread and that 532 would not be needed at FF in function mode as the clocks are; 360 of those sit behind line store outputs, and the report at every corner and mode (`runs/16_derivative_c7.rst`) finds 197 of those needed at SS only.
 - The reset X-state check's one failure on the fourth layout (status 1, no output) was not reproduced exactly. Three ways to it were found and fixed, overlapping starts on one work folder, a lost output reader and colliding stamp files (`runs/12_closure.rst`).
 - Mutant 22 survives sign-off's draw in the closing run, and mutant 23 survived an earlier draw. `make prove-mutants` proves that neither can change an output of its module, from one power-up state and with the line stores cut out, and it is not run in CI (`runs/04_mutants.rst`). Mutant 100 is argued, not proven.
 - CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 838 s in a fresh clone of `a211dba` with an empty HOME, at the lowest priority beside an 8-thread layout build, 1,001 s (16.7 minutes) in a fresh clone of `139b829` with the machine otherwise idle, and 816 s in a fresh clone of `5926792` with an empty HOME on an idle machine, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
