@@ -61,7 +61,8 @@ yosys rename -enumerate -pattern clock_gate_% t:ICGx2_ASAP7_75t_R
 # Take the full adders out of the trees outside the SAD units
 # The mapper never picks FAx1, because it maps only single-output cells, so the adders are taken out first. The SAD
 # trees stay on MAJx2 and XNOR2x2: built from FAx1 they left the score paths 83 ps short after placement repair.
-extract_fa -fa * sad_unit* %d
+# At seven columns the score tree is a carry-save sum module of its own inside each SAD unit, left out by name.
+extract_fa -fa * sad_unit* %d *.u_sad_unit.* %d
 
 # Flatten before mapping
 # The mapper folds an inverter into the gate that reads it only inside one module, so the flop outputs that crossed

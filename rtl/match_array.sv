@@ -50,7 +50,10 @@ module match_array #(
             end
         end
 
-        sad_unit u_sad_unit (
+        // Release 1.1's score adders at five columns
+        sad_unit #(
+            .PREFIX_SUM (CANDIDATE_COLUMNS != 5)
+        ) u_sad_unit (
             .clk   (clk),
             .query (query_patch),
             .low   (low_patch),

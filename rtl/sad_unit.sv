@@ -1,6 +1,8 @@
 // Sum of absolute differences
 
-module sad_unit (
+module sad_unit #(
+    parameter bit PREFIX_SUM = 1'b0
+) (
     input  logic         clk,
     input  logic [89:0]  query,
     input  logic [107:0] low,
@@ -26,11 +28,47 @@ module sad_unit (
     end
 
     // Score, edge 5
-    always_ff @(posedge clk)
-        score <= 16'(magnitude[0]) + 16'(magnitude[1]) + 16'(magnitude[2])
-               + 16'(magnitude[3]) + 16'(magnitude[4]) + 16'(magnitude[5])
-               + 16'(magnitude[6]) + 16'(magnitude[7]) + 16'(magnitude[8])
-               + 16'(carry[0]) + 16'(carry[1]) + 16'(carry[2]) + 16'(carry[3]) + 16'(carry[4])
-               + 16'(carry[5]) + 16'(carry[6]) + 16'(carry[7]) + 16'(carry[8]);
+    // Synthesis names a register after the alphabetically first wire that it drives, so this block's label sorts
+    // after the registers' own names to keep them for the RTL-to-netlist comparison.
+    if (PREFIX_SUM) begin : sum_tree
+        logic [9*4-1:0]   carry_rows;
+        logic [3:0]       carry_count;
+        logic [10*16-1:0] rows;
+        logic [15:0]      sum;
+
+        for (genvar p = 0; p < 9; p++) begin : g_row
+            assign carry_rows[4*p +: 4] = 4'(carry[p]);
+            assign rows[16*p +: 16] = 16'(magnitude[p]);
+        end
+
+        // Count the carries apart, so that they join the tree as one row
+        carry_save_sum #(
+            .ROWS  (9),
+            .WIDTH (4)
+        ) u_carry_count (
+            .rows  (carry_rows),
+            .total (carry_count)
+        );
+
+        assign rows[16*9 +: 16] = 16'(carry_count);
+
+        carry_save_sum #(
+            .ROWS  (10),
+            .WIDTH (16)
+        ) u_score_sum (
+            .rows  (rows),
+            .total (sum)
+        );
+
+        always_ff @(posedge clk)
+            score <= sum;
+    end else begin : g_score
+        always_ff @(posedge clk)
+            score <= 16'(magnitude[0]) + 16'(magnitude[1]) + 16'(magnitude[2])
+                   + 16'(magnitude[3]) + 16'(magnitude[4]) + 16'(magnitude[5])
+                   + 16'(magnitude[6]) + 16'(magnitude[7]) + 16'(magnitude[8])
+                   + 16'(carry[0]) + 16'(carry[1]) + 16'(carry[2]) + 16'(carry[3]) + 16'(carry[4])
+                   + 16'(carry[5]) + 16'(carry[6]) + 16'(carry[7]) + 16'(carry[8]);
+    end
 
 endmodule

@@ -34,6 +34,11 @@ module upscaler #(
 
     localparam int LEVELS = levels_to_keep();
 
+    // Keep release 1.1's adders at five columns
+    // The released netlist is frozen. At other column counts the kept rows are summed by a carry-save tree and
+    // a prefix adder, which takes the ripple chain off the clamp path.
+    localparam bit PREFIX_SUM = CANDIDATE_COLUMNS != 5;
+
     // Keep the line parity for the row select
     logic odd_line;
 
@@ -112,10 +117,28 @@ module upscaler #(
             for (int row = 0; row < KEPT; row++)
                 partial[row] <= tree[LEVELS][row];
 
-        always_comb begin
-            total[unit] = '0;
-            for (int row = 0; row < KEPT; row++)
-                total[unit] = total[unit] + partial[row];
+        // Sum the kept rows
+        // The label sorts after partial, so that synthesis keeps that name for the registers.
+        if (PREFIX_SUM) begin : sum_tree
+            logic [KEPT*WIDTH-1:0] rows;
+
+            for (genvar row = 0; row < KEPT; row++) begin : g_row
+                assign rows[WIDTH*row +: WIDTH] = partial[row];
+            end
+
+            carry_save_sum #(
+                .ROWS  (KEPT),
+                .WIDTH (WIDTH)
+            ) u_total (
+                .rows  (rows),
+                .total (total[unit])
+            );
+        end else begin : g_total
+            always_comb begin
+                total[unit] = '0;
+                for (int row = 0; row < KEPT; row++)
+                    total[unit] = total[unit] + partial[row];
+            end
         end
     end
 
