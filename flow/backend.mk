@@ -6,6 +6,7 @@
 # repair after the tree (see the comments in flow/cts.tcl)
 CTS_OFFSET_TARGET ?= 50
 CTS_HOLD_MARGIN ?= 5
+CTS_BRANCH_SLEW ?=
 # The hold margin of the ECO covers the change in the wires when every signal net is routed again
 ECO_HOLD_MARGIN ?= 10
 # The setup margin covers the same change for the paths that the ECO repairs at SS
@@ -14,9 +15,9 @@ ECO_SETUP_MARGIN ?= 5
 CELL_REPORT = $(PYTHON) flow/cells.py report --view $(VIEW)
 
 # Clock trees, then the scan chains regrouped along them
-$(eval $(call stamp,tree,$(BUILD)/3_4_place.odb flow/cts.tcl flow/scan.py $(SDC_FUNC) $(VIEW)/manifest.sha256,$(THREADS) $(CTS_OFFSET_TARGET)))
+$(eval $(call stamp,tree,$(BUILD)/3_4_place.odb flow/cts.tcl flow/scan.py $(SDC_FUNC) $(VIEW)/manifest.sha256,$(THREADS) $(CTS_OFFSET_TARGET) $(CTS_BRANCH_SLEW)))
 $(BUILD)/4_1_tree.odb: $(STAMPS)/tree.sum
-	$(RUN) STEP=tree CTS_OFFSET_TARGET=$(CTS_OFFSET_TARGET) INPUT_DB=$(BUILD)/3_4_place.odb OUTPUT_DB=$(BUILD)/4_1_tree_built.odb $(OPENROAD_RUN) flow/cts.tcl 2>&1 \
+	$(RUN) STEP=tree CTS_OFFSET_TARGET=$(CTS_OFFSET_TARGET) CTS_BRANCH_SLEW=$(CTS_BRANCH_SLEW) INPUT_DB=$(BUILD)/3_4_place.odb OUTPUT_DB=$(BUILD)/4_1_tree_built.odb $(OPENROAD_RUN) flow/cts.tcl 2>&1 \
 	  | tee $(LOGS)/4_1_tree.log | { grep -E "^cts:|ERROR|kB peak" || true; }
 	$(RUN) $(OPENROAD_RUN) -python flow/scan.py regroup $(BUILD)/4_1_tree_built.odb $@ 2>&1 \
 	  | tee $(LOGS)/4_1_regroup.log | { grep -E "^scan:|ERROR|kB peak" || true; }

@@ -136,6 +136,84 @@ if {$step eq "tree"} {
       [llength $pins] [mean_arrival $pins arrival_max_rise] [mean_arrival $pins arrival_min_rise]]
   }
 
+  # Bring far branch buffers to their registers
+  # Below some clock gates the tree builder leaves a branch buffer up to 50 um from the registers that it drives,
+  # and their clock slew broke the 60 ps limit at TT after routing. A buffer that drives only registers moves to
+  # their centroid, and a register hung alone on a net of buffers moves to the nearest of those buffers' nets.
+  if {[info exists ::env(CTS_BRANCH_SLEW)] && $::env(CTS_BRANCH_SLEW) ne ""} {
+    set branch_slew $::env(CTS_BRANCH_SLEW)
+    set moved_buffers 0
+    set moved_registers 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      set registers {}
+      set buffers {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+        } elseif {[[$inst getMaster] getName] in $tree_buffers} {
+          lappend buffers $inst
+        } else {
+          lappend registers $iterm
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ni $tree_buffers || [llength $registers] == 0} {
+        continue
+      }
+      set far {}
+      foreach iterm $registers {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] > $branch_slew} {
+          lappend far $iterm
+        }
+      }
+      if {[llength $far] == 0} {
+        continue
+      }
+      if {[llength $buffers] == 0} {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $registers {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        $driver setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+        incr moved_buffers
+        continue
+      }
+      foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest ""
+        set nearest_distance 1e12
+        foreach buffer $buffers {
+          lassign [$buffer getLocation] buffer_x buffer_y
+          set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+          if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $buffer
+          }
+        }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        incr moved_registers
+      }
+    }
+    estimate_parasitics -placement
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max] > $branch_slew} {
+        incr over
+      }
+    }
+    puts [format "cts: moved %d branch buffers to their registers and %d registers to nearer branches, %d clock pins over %.0f ps SS" \
+      $moved_buffers $moved_registers $over $branch_slew]
+  }
+
   # Balance the gated branches
   # The tree builder balances clock gates against free registers only coarsely, which leaves whole gated groups
   # tens of picoseconds early or late. A late group's gate moves to an earlier tree net nearby, and an early

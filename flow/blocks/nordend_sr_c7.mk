@@ -5,12 +5,13 @@ DESIGN = design_c7.json
 PICTURE = doc/layout_c7.png
 POWER_SOURCES = signoff/nordend_sr_c7.power_sources.toml
 
-# Outline, derived at 53% from the first synthesis and fixed from the first full pass on
-# The macro row stands back from the east core edge, and the sliver counts as halo, so that the monitor keep-out
-# clears the mouth of the channel between line stores 0 and 1 by 2 um.
-CORE_SIZE = 195.264 149.040
-MACRO_EAST_GAP = 1.08
+# Outline, derived at 53% from the synthesis of the frozen RTL
+CORE_SIZE = 197.856 151.200
+MACRO_EAST_GAP = 0
 
 # Synthesized cell area and scan growth that sized the outline
-SIZING_CELL_AREA = 7261.2
+SIZING_CELL_AREA = 7561.3
 SCAN_GROWTH_AREA = 678
+
+# Clock slew at SS, placement parasitics, above which the tree stage moves a branch buffer to its registers
+CTS_BRANCH_SLEW = 45
