@@ -135,8 +135,8 @@ The derivative was reviewed for what breaks when the same RTL is built at seven 
    * - D1
      - The sizing method gives the derivative a core of 195.264 x 149.040 um, both at the 7,254 um2 of the seven-column synthesis in the specification's table and at the 7,261 um2 of its first synthesis. With the macro row flush east, the mouth of the channel between macros 0 and 1 is 1.63 um from the monitor keep-out against the 2 um rule, so ``flow/floorplan.py`` stops and the floorplan check fails. This holds for any synthesized area from about 7,015 to 7,457 um2.
      - high
-     - The clearance is part of the outline derivation. The macro row stands 1.08 um off the east core edge (``MACRO_EAST_GAP`` in ``flow/blocks/nordend_sr_c7.mk``) and the sliver counts as halo, which gives 2.41 um with the same core.
-     - ``make floorplan`` on the derivative reports 2.41 um to that mouth, and ``make check-floorplan`` judges the clearance and the east gap. With ``MACRO_EAST_GAP=0`` the floorplan stops with "monitor keep-out is within 2 um of a halo or channel mouth" at 1.63 um.
+     - The clearance is part of the outline derivation, and ``flow/floorplan.py`` stops when it is under 2 um. The first pass stood the macro row 1.08 um off the east core edge (``MACRO_EAST_GAP`` in ``flow/blocks/nordend_sr_c7.mk``), which gave 2.41 um with the same core. The frozen RTL synthesizes to 7,561.3 um2 and sizes the next core height, 197.856 x 151.200 um, where the row flush east clears the mouth by 2.78 um, so the gap is 0 as in ``nordend_sr``.
+     - ``make floorplan`` on the derivative reports 2.78 um to that mouth, and ``make check-floorplan`` judges the clearance and the east gap. On the first pass's core with ``MACRO_EAST_GAP=0`` the floorplan stopped with "monitor keep-out is within 2 um of a halo or channel mouth" at 1.63 um.
    * - D2
      - The bench expects the five-column ID, 0x4E530105, in its AXI checks and after restoring the defaults. The derivative reads 0x4E530107, so its ``test=axi`` run fails, and with it the sign-off checks ``bench``, ``gatesim`` and ``mutants``.
      - medium
@@ -146,7 +146,7 @@ The derivative was reviewed for what breaks when the same RTL is built at seven 
      - Shared scripts were fixed to the five-column block. The latency bench instantiated ``nordend_sr`` with no parameter and ``make latency`` read ``design.json``, so the derivative would have been measured on the 15-position pipeline. ``flow/floorplan.py`` fixed the core at 192.24 x 146.88 um, which is too small for the derivative's 14,966 um2 of logic at 53%. ``scripts/check_floorplan.py`` held the sizing area at 6,771 um2 and read the area of module ``nordend_sr`` only.
      - medium
      - Each block's top, outline rule, sizing area and latency bench come from its own settings file ``flow/blocks/<block>.mk``, which the Makefile exports to every recipe. ``scripts/latency.py`` builds its bench around the top of the block's design file and fails when the ``ID`` columns field differs from ``BENCH_COLUMNS``.
-     - ``make latency`` and ``make check-floorplan`` on each block. The floorplan check on the derivative's floorplan with the settings of ``nordend_sr`` fails on core outline, synthesized cell area and east gap. ``scripts/latency.py`` on the derivative with the released block's column count fails with "ID 4e530107 and a pipeline of 7 candidate columns, expected 5".
+     - ``make latency`` and ``make check-floorplan`` on each block. The floorplan check on the derivative's floorplan with the settings of ``nordend_sr`` fails on core outline and synthesized cell area (``check_floorplan: FAIL 2 checks: core outline, synthesized cell area``); the east gap is 0 in both blocks since the derivative's outline was derived again. ``scripts/latency.py`` on the derivative with the released block's column count fails with "ID 4e530107 and a pipeline of 7 candidate columns, expected 5".
    * - D4
      - The repository holds two designs, against the rule of one design at full size with no reduced stand-in, and two tops double ``make signoff`` from about 2.5 h to 5 h.
      - medium

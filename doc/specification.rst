@@ -439,7 +439,7 @@ Derivative ``nordend_sr_c7``
 
 ``nordend_sr_c7`` is ``nordend_sr`` at seven candidate columns, so each output pixel is matched against 21 source positions (seven columns by three rows) instead of 15. Its top module ``rtl/nordend_sr_c7.sv`` instantiates ``nordend_sr`` as ``u_sr`` with ``CANDIDATE_COLUMNS`` set to 7 and adds no logic. The parameter is set in a top module of its own because a testbench may not override the parameters of the design it runs. Synthesis flattens the wrapper, so the netlist is one flat level as for ``nordend_sr`` and its instance names begin with ``u_sr``.
 
-You build the derivative with ``make BLOCK=nordend_sr_c7``, which reads its settings from ``flow/blocks/nordend_sr_c7.mk``. It has its own design file ``design_c7.json``, build folder ``build/nordend_sr_c7/`` and sign-off configuration ``signoff/nordend_sr_c7.toml``. That configuration includes the locked limits ``signoff/nordend_sr_c7.limits.toml``, which hold the same targets as those of ``nordend_sr`` but no outline goal until this block's RTL freeze.
+You build the derivative with ``make BLOCK=nordend_sr_c7``, which reads its settings from ``flow/blocks/nordend_sr_c7.mk``. It has its own design file ``design_c7.json``, build folder ``build/nordend_sr_c7/`` and sign-off configuration ``signoff/nordend_sr_c7.toml``. That configuration includes the locked limits ``signoff/nordend_sr_c7.limits.toml``, which hold the same targets as those of ``nordend_sr``. The outline goal joins them at this block's RTL freeze with the outline stated under RTL freeze below, and the locked file does not hold it yet.
 
 .. list-table:: Differences from ``nordend_sr``
    :header-rows: 1
@@ -468,6 +468,9 @@ You build the derivative with ``make BLOCK=nordend_sr_c7``, which reads its sett
    * - Compare tree
      - 5 groups of 3, then every pair of group winners (10 comparators of 16 bits)
      - 7 groups of 3, then every pair of group winners (21 comparators of 16 bits)
+   * - SAD score and upscaler row sums
+     - as release 1.1 maps them
+     - carry-save trees with a Kogge-Stone adder (``rtl/carry_save_sum.sv``)
    * - Cycles per output line, 2 x (W + 2r) at W = 1,936
      - 3,888
      - 3,892
@@ -485,18 +488,27 @@ You build the derivative with ``make BLOCK=nordend_sr_c7``, which reads its sett
      - ``build/nordend_sr_c7/``
    * - Outline
      - 196.56 x 151.20 um die, locked
-     - derived at 53% from its own synthesis, as below
+     - 202.176 x 155.520 um die, derived at 53% from its own synthesis as below
 
 Everything else is as for ``nordend_sr``. This covers the ports and their names, the clocks ``core_clk`` and ``reg_clk``, the modes ``func`` and ``shift``, the port budgets, the registers, the eight line stores, the pin sides and order, the monitor keep-out rule, the power grid and layers, the cell list and every target.
 
 The input overlap of eight columns on each side covers the reach of five columns, so the 1,920 central columns of a half frame are still computed from real pixels of the neighbouring half. The residual select reads one of 21 positions, which the 5-bit winner index covers. An output line takes 2 x (1,936 + 10) = 3,892 cycles at full width, within the 4,024 cycles available. The block then needs one source line per 7,784 cycles, which is still less than the 8,048 cycles in which the SoC delivers one.
 
-The group stage of the compare tree is unchanged. The second stage compares every pair of the seven group winners in the same cycle as before. If that stage does not meet timing at 1.0625 GHz, a third compare stage can be added. The latency then becomes 14 cycles, within the limit of 15, and the residual window must be delayed by one more stage to stay aligned with the winner.
+The group stage of the compare tree is unchanged. The second stage compares every pair of the seven group winners in the same cycle as before, and it keeps over 150 ps of setup slack at SS after placement, so the derivative needs no third compare stage and its latency stays 13 cycles.
+
+Adders
+~~~~~~
+
+Two sums set the derivative's clock after placement: the SAD score (nine magnitudes and nine carries, edge 5) and the upscaler's sum of its six kept carry-save rows into the clamp (edge 4). The mapper met the period in its own wireless delay model and then recovered area by turning both final adders into ripple chains. After placement they were 169 ps (upscaler window) and 155 ps (SAD score) short at SS before repair.
+
+At seven columns both sums are built by ``carry_save_sum``. It reduces its rows to two with 3:2 carry-save levels and adds them with a Kogge-Stone adder whose generate and propagate levels carry a keep attribute, so that the mapper maps each level as it stands. The SAD unit counts its nine carries apart and adds the count as a tenth row. Its score tree stays on ``MAJx2`` and ``XNOR2x2``, because ``FAx1`` left the score 80 ps short before repair even with the prefix adder. The worst path before repair is then 20 ps short, in the upscaler window, within the aim of 47 ps (5% of the period).
+
+``nordend_sr`` keeps its own adders, since its netlist is released. The parameter ``CANDIDATE_COLUMNS`` selects the sums, and the labels of the new generate blocks sort after the registers they read, because synthesis names a register after the alphabetically first wire that it drives, and the RTL-to-netlist comparison pairs registers by name.
 
 Outline
 ~~~~~~~
 
-The outline follows the rule of ``nordend_sr``, 53% utilization over the area left by the macros, their halos and the monitor keep-out, applied to the derivative's own synthesis. The figures below are from the first synthesis and floorplan of ``nordend_sr_c7`` (``make BLOCK=nordend_sr_c7 floorplan``).
+The outline follows the rule of ``nordend_sr``, 53% utilization over the area left by the macros, their halos and the monitor keep-out, applied to the derivative's own synthesis. The figures below are from the synthesis and floorplan of the frozen RTL (``make BLOCK=nordend_sr_c7 floorplan``).
 
 .. list-table:: Outline at seven candidate columns
    :header-rows: 1
@@ -504,57 +516,57 @@ The outline follows the rule of ``nordend_sr``, 53% utilization over the area le
    * - Quantity
      - Value
    * - Standard cells at synthesis
-     - 7,261.1 um2 (46,991 cells, 9,300 flip-flops)
+     - 7,561.3 um2 (50,830 cells, 9,300 flip-flops)
    * - Scan flip-flops in place of plain ones
      - +678.0 um2
    * - Logic area at 53%
-     - (7,261.1 + 678.0) / 0.53 = 14,979.5 um2
+     - (7,561.3 + 678.0) / 0.53 = 15,545.7 um2
    * - Macro row with halos
-     - 164.92 x 86.00 um = 14,183 um2, the 1.08 um gap at the east core edge counted as halo
+     - 163.84 x 86.00 um = 14,090.2 um2
    * - Channel area credited to logic
      - 571.8 of 1,014.7 um2 (the channels' own 1,296 cells of 303.0 um2 at 53%)
    * - Monitor keep-out
      - 14 x 14 um = 196 um2
    * - Core
-     - 14,979.5 + 14,183 + 196 - 571.8 = 28,786.8 um2, aspect 1.3, snapped to 195.264 x 149.040 um (29,102.1 um2)
+     - 15,545.7 + 14,090.2 + 196 - 571.8 = 29,260.2 um2, aspect 1.3, snapped to 197.856 x 151.200 um (29,915.8 um2)
    * - Die
-     - 199.584 x 153.360 um = 30,608 um2, aspect 1.301 (2.16 um margin on each side)
+     - 202.176 x 155.520 um = 31,442.4 um2, aspect 1.300 (2.16 um margin on each side)
    * - Keep-out clearance
-     - 2.41 um to the mouth of the channel between line stores 0 and 1, against the 2 um rule
+     - 2.78 um to the mouth of the channel between line stores 0 and 1, against the 2 um rule
 
-The core height is snapped up in steps of 2.16 um (eight rows), so every macro pin lands on an M4 track, and the width in steps of 0.432 um (eight sites). The floorplan sums the cell masters of the database, and the synthesis size report gives the same 7,261.1 um2 once the eight line stores' 11,007.5 um2 are taken off.
+The core height is snapped up in steps of 2.16 um (eight rows), so every macro pin lands on an M4 track, and the width in steps of 0.432 um (eight sites). The floorplan sums the cell masters of the database, and the synthesis size report gives the same 7,561.3 um2 once the eight line stores' 11,007.5 um2 are taken off.
 
-The keep-out clearance is part of the derivation. With the macro row flush with the east core edge, as in ``nordend_sr``, the logic needs 28,693.9 um2 and snaps to the same core. The keep-out is then 1.63 um from the mouth of the channel between line stores 0 and 1, and ``flow/floorplan.py`` stops with ``floorplan: ERROR monitor keep-out is within 2 um of a halo or channel mouth``. The macro row therefore stands 1.08 um (20 sites) off the east core edge, which moves that mouth 1.08 um further west of the keep-out, and the sliver east of line store 7 is counted as halo. The core stays the same and the logic band starts near 53% as sized. The next step of core height (197.856 x 151.20 um) would also clear the mouth, but the band would then start at about 49%.
+The keep-out clearance is part of the derivation. The first synthesis of the derivative (7,261.1 um2, before the adders above) sized a core of 195.264 x 149.040 um. There the keep-out came 1.63 um from the mouth of the channel between line stores 0 and 1 with the macro row flush east, and ``flow/floorplan.py`` stopped with ``floorplan: ERROR monitor keep-out is within 2 um of a halo or channel mouth``, so that pass stood the row 1.08 um off the east core edge. The frozen RTL's synthesis sizes the next step of core height, where the flush row clears the mouth by 2.78 um. The macro row is therefore flush east, as in ``nordend_sr``.
 
 Floorplan
 ~~~~~~~~~
 
-The macro row has the orientations, groups and 7.02 um channels of ``nordend_sr`` and lies against the north core edge at y = 67.200 um. Line store 0 (MY) is placed at x = 34.504 um, the orientations alternate from there, and line store 7 (R0) is at x = 179.624 um, 1.08 um from the east core edge at 197.424 um. The west strip is 30.34 um wide, from the core edge at 2.16 um to the halo of line store 0 at 32.504 um.
+The macro row has the orientations, groups and 7.02 um channels of ``nordend_sr`` and lies against the north core edge at y = 69.360 um. Line store 0 (MY) is placed at x = 38.176 um, the orientations alternate from there, and line store 7 (R0) is at x = 183.296 um, flush with the east core edge at 200.016 um. The west strip is 34.016 um wide, from the core edge at 2.16 um to the halo of line store 0 at 36.176 um.
 
-The monitor keep-out is centred one third of the way in from the west and south core edges, at (67.248, 51.840) um, and spans (60.248, 44.840) to (74.248, 58.840) um. It must keep at least 2 um from every halo and channel mouth.
+The monitor keep-out is centred one third of the way in from the west and south core edges, at (68.112, 52.560) um, and spans (61.112, 45.560) to (75.112, 59.560) um. It must keep at least 2 um from every halo and channel mouth.
 
-.. list-table:: Keep-out clearances at the first floorplan
+.. list-table:: Keep-out clearances
    :header-rows: 1
 
    * - Nearest object
      - Clearance (um)
    * - Mouth of the channel between line stores 0 and 1
-     - 2.41
+     - 2.78
    * - Halo of line stores 1 and 2
-     - 6.36
+     - 7.80
    * - Halo of line store 0
-     - 9.48
+     - 8.87
 
 The pins are on the same edges, on the same layers and in the same order as for ``nordend_sr``, with 14 on the west edge and 14 on the east edge on M4, 116 on the north edge and 17 on the south edge on M5. Their positions follow the larger die.
 
 Power
 ~~~~~
 
-The static drop estimate at the first floorplan (``flow/ir_estimate.tcl``) uses the bump model of ``nordend_sr`` with 12 pads per rail. It spreads 25.15 mW of logic power evenly over 15,719 um2 of rows and takes 3 mW for each macro. It gives 1.160% on VDD and 1.237% on VSS of 0.70 V, against the limit of 2%.
+The static drop estimate at the floorplan (``flow/ir_estimate.tcl``) uses the bump model of ``nordend_sr`` with 12 pads per rail. It spreads 26.60 mW of logic power evenly over 16,622 um2 of rows and takes 3 mW for each macro. It gives 1.067% on VDD and 1.257% on VSS of 0.70 V, against the limit of 2%.
 
 RTL freeze
 ~~~~~~~~~~
 
-The derivative adds only its top module and changes no RTL of ``nordend_sr``. Synthesis of ``nordend_sr`` from the tree that adds the derivative gives the same netlist as release 1.1.
+The derivative adds its top module and ``rtl/carry_save_sum.sv``, and the SAD unit, the match array and the upscaler choose their sums by ``CANDIDATE_COLUMNS``. Synthesis of ``nordend_sr`` from this tree gives the netlist of release 1.1 byte for byte.
 
-The derivative's RTL freeze is stated here when its first full pass calls for no more RTL change. Until then ``flow/blocks/nordend_sr_c7.mk`` leaves ``CORE_SIZE`` empty, so ``flow/floorplan.py`` sizes the core from each new synthesis as derived above, and the floorplan check reports the outline as not judged.
+The derivative's RTL is frozen at commit ``884a6b6``. Its full pass on that RTL (sign-off 9) ended in ``SIGNOFF PASS`` with every own check passed and called for no more RTL change. The outline to fix in the limits is a core of 197.856 x 151.200 um and a die of 202.176 x 155.520 um, which is 31,442.4 um2 at an aspect ratio of 1.300. ``flow/blocks/nordend_sr_c7.mk`` fixes that core (``CORE_SIZE``) with the macro row flush east and holds the sizing area of 7,561.3 um2 and the scan growth of 678 um2, so the floorplan check judges the outline against them. Any later RTL change needs a reason from a report, a review or a failing test, and that reason must be stated in its commit message.

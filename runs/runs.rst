@@ -391,3 +391,69 @@ Each row is one run of the flow. Slack is at SS with 5% OCV and the 28 ps setup 
      - 8,914
      - 55,085 placed
      - ``16_derivative_c7.rst``
+   * - probe, ``nordend_sr_c7`` first-pass RTL rebuilt
+     - RTL ``7a8f163``, flow ``4ec711e``
+     - scan stitch, before repair
+     - -169.3
+     - 
+     - 
+     - 
+     - 
+     - 7,261
+     - 46,991
+     - ``17_c7_freeze.rst``
+   * - probe, ``nordend_sr_c7`` trial A (carry-save sums, plain final adder)
+     - scratch
+     - scan stitch, before repair
+     - -136.3
+     - 
+     - 
+     - 
+     - 
+     - 6,928
+     - 43,787
+     - ``17_c7_freeze.rst``
+   * - probe, ``nordend_sr_c7`` trial B (prefix levels kept, SAD on ``FAx1``)
+     - scratch
+     - scan stitch, before repair
+     - -80.3
+     - 
+     - 
+     - 
+     - 
+     - 7,233
+     - 47,548
+     - ``17_c7_freeze.rst``
+   * - probe, ``nordend_sr_c7`` trial C, new outline
+     - RTL ``884a6b6``, flow ``42a3bb8``
+     - scan stitch, before repair
+     - -20.0
+     - 
+     - 
+     - 
+     - 
+     - 7,561
+     - 50,830
+     - ``17_c7_freeze.rst``
+   * - sign-off 9, ``nordend_sr``
+     - RTL ``7a8f163``, flow ``42a3bb8``
+     - sign-off
+     - +12.5 (SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 7,427
+     - 45,217 placed
+     - ``17_c7_freeze.rst``
+   * - sign-off 9, ``nordend_sr_c7`` (frozen RTL)
+     - RTL ``884a6b6``, flow ``42a3bb8``
+     - sign-off
+     - +35.1 (SS)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 8,790
+     - 53,835 placed
+     - ``17_c7_freeze.rst``

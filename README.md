@@ -4,7 +4,7 @@ Nordend-SR is the example-based 2x luma super-resolution engine of an 8K TV pict
 
 ![Routed layout](doc/layout.png)
 
-**Status: release 1.1, `SIGNOFF PASS` on its closing run from `make signoff` in a fresh clone with the locked limits beside it.** The RTL is frozen at `7a8f163`. Release 1.1 keeps the outline, pins, macros and power grid of release 1.0 and recovers area in synthesis: 38,854 standard cells of 6,032 um2 against 48,714 of 6,771, in the die of 196.56 x 151.20 um (29,720 um2, aspect 1.30) that the locked limits fix, as `doc/specification.rst` sets out. The full-size layout is routed, repaired by the ECO stage, filled and streamed to GDS, and the hand-off views are built from it. The tree stage regroups the scan chains along the clock tree and aims the `reg_clk` offset where the repairs before routing read it, which brought the hold buffers from 1,683 in the first release 1.1 layout to 947 (1,234 in release 1.0). In a fresh clone of `d3b2de9`, `make signoff SIGNOFF_ARGS=--record THREADS=8` built the layout in 7,468 s, passed every own check and ended in `SIGNOFF PASS` with 30 checks passed in both modes at SS, TT and FF, the `lock` item and the outline goal included (`runs/15_hold_recovery.rst`). `signoff/pending` holds only the clock slew miss of the derivative `nordend_sr_c7` (below). The open items below are weaknesses that no check fails on.
+**Status: release 1.1, `SIGNOFF PASS` on its closing run from `make signoff` in a fresh clone with the locked limits beside it.** The RTL is frozen at `7a8f163`. Release 1.1 keeps the outline, pins, macros and power grid of release 1.0 and recovers area in synthesis: 38,854 standard cells of 6,032 um2 against 48,714 of 6,771, in the die of 196.56 x 151.20 um (29,720 um2, aspect 1.30) that the locked limits fix, as `doc/specification.rst` sets out. The full-size layout is routed, repaired by the ECO stage, filled and streamed to GDS, and the hand-off views are built from it. The tree stage regroups the scan chains along the clock tree and aims the `reg_clk` offset where the repairs before routing read it, which brought the hold buffers from 1,683 in the first release 1.1 layout to 947 (1,234 in release 1.0). In a fresh clone of `d3b2de9`, `make signoff SIGNOFF_ARGS=--record THREADS=8` built the layout in 7,468 s, passed every own check and ended in `SIGNOFF PASS` with 30 checks passed in both modes at SS, TT and FF, the `lock` item and the outline goal included (`runs/15_hold_recovery.rst`). The latest closing run, sign-off 9 of `42a3bb8` (`runs/17_c7_freeze.rst`), ended in `SIGNOFF PASS` on `nordend_sr` and on the derivative `nordend_sr_c7` (below), with every own check passed on both, and `signoff/pending` is empty. The open items below are weaknesses that no check fails on.
 
 ## Targets and results
 
@@ -35,24 +35,25 @@ Figures come from the closing sign-off run of release 1.1 (sign-off 7, `runs/15_
 
 The line stores have only a typical timing view, so every figure on their paths is an estimate.
 
-### `nordend_sr_c7`, first full pass
+### `nordend_sr_c7`, frozen RTL
 
-The derivative at seven candidate columns (21 positions), core 195.264 x 149.040 um, die 199.584 x 153.360 um (30,608 um2). Figures from sign-off 8 (`runs/16_derivative_c7.rst`), which ended `SIGNOFF FAIL` on one listed miss; `nordend_sr` passed in the same run. Its RTL is that of release 1.1 with the top `rtl/nordend_sr_c7.sv`.
+The derivative at seven candidate columns (21 positions). Its RTL is frozen at `884a6b6`, and its outline, derived at 53% from that RTL's synthesis, is a core of 197.856 x 151.200 um and a die of 202.176 x 155.520 um (31,442.4 um2, aspect 1.300), which the locked limits do not hold yet. At seven columns the SAD score and the upscaler's row sums are carry-save trees with a Kogge-Stone adder (`rtl/carry_save_sum.sv`), and `nordend_sr` keeps the adders and the netlist of release 1.1. Figures from sign-off 9 (`runs/17_c7_freeze.rst`), which ended `SIGNOFF PASS` on both blocks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS | >= 0 | +7.3 ps | sign-off 8 |
-| Hold at SS, TT, FF | >= 0 | +13.2, +15.7, +5.2 ps | sign-off 8 |
-| Clock slew | at most 60 ps | 73.2 ps at TT on 13 of 9,300 register clock pins (FAIL, in `signoff/pending`) | sign-off 8 |
-| Throughput | at most 4,024 cycles a line | 3,892 | sign-off 8 |
-| Latency | at most 15 | 13 | `make latency`, sign-off 8 |
-| SLVT share | at most 32% | 5.5% at the final stage | sign-off 8 |
-| Static IR drop | at most 2% | 1.72% | sign-off 8 |
-| Power at TT (estimate) | | 81.0 mW | sign-off 8 |
-| Size | about 48,000 | 46,991 cells at synthesis, 55,085 placed, 1,101 hold buffers | sign-off 8 |
-| Utilization | 53% start | logic band 53.0% at the floorplan, 58.4% final | `make check-floorplan`, sign-off 8 |
-| Scan | 8 chains, 0 to 6 within 1% | 1,268 to 1,269, chain 7 419, all shift | `make scan-shift`, sign-off 8 |
-| Placed setup before repair | within 47 ps of the period | -169.6 ps (missed, no RTL change made) | placement probe, `runs/16_derivative_c7.rst` |
+| Setup at SS | >= 0 | +35.1 ps | sign-off 9 |
+| Hold at SS, TT, FF | >= 0 | +13.2, +16.7, +4.8 ps | sign-off 9 |
+| Clock slew | at most 60 ps | 37.7 ps worst | sign-off 9 |
+| Throughput | at most 4,024 cycles a line | 3,892 | sign-off 9 |
+| Latency | at most 15 | 13 | `make latency`, sign-off 9 |
+| SLVT share | at most 32% | 0.2% at the final stage | sign-off 9 |
+| Static IR drop | at most 2% | 1.75% | sign-off 9 |
+| Power at TT (estimate) | | 79.6 mW | sign-off 9 |
+| Size | about 48,000 | 50,830 cells at synthesis, 53,835 placed, 895 hold buffers | sign-off 9 |
+| Utilization | 53% start | logic band 53.0% at the floorplan, 54.6% final | `make check-floorplan`, sign-off 9 |
+| Scan | 8 chains, 0 to 6 within 1% | 1,268 to 1,269, chain 7 419, all shift | `make scan-shift`, sign-off 9 |
+| Placed setup before repair | within 47 ps of the period | -20.0 ps (upscaler window) | placement probe, `runs/17_c7_freeze.rst` |
+| Bench quality | 85% of 30 mutants, 70% of 20 control mutants, 90% coverage | 30/30 and 20/20; 99.1% of lines, 98.9% of branches | sign-off 9 |
 
 ## Releases
 
@@ -110,15 +111,16 @@ Every target but `make ci` and `make signoff` works on one block, which `BLOCK` 
 - `doc/design_review.rst`: the review of the plan and the test that covers each finding.
 - `runs/14_area_recovery.rst`: the release 1.1 synthesis trials, hold buffer classes, power by group and closing runs.
 - `runs/16_derivative_c7.rst`: the derivative `nordend_sr_c7`: outline, placement judgement, its first full pass and sign-off 8 of both blocks, hold buffers by corner and mode, register power of release 1.1.
+- `runs/17_c7_freeze.rst`: the derivative's adders, outline and clock slew fix, and sign-off 9 of both blocks on its frozen RTL.
 - `runs/15_hold_recovery.rst`: the hold buffer trials at the tree stage and the closing runs of release 1.1's layout.
 - `runs/runs.rst`: every run with its figures, and a record of each run that decided something. `runs/signoff.csv` holds the figures of the last recorded sign-off run.
 - `handoff/`: the abstract LEF and the timing models of the final layout, which `signoff` rebuilds and compares.
 
 ## Open items
 
-- `nordend_sr_c7` fails sign-off on the clock slew at TT (73.2 ps against 60 on 13 pins), listed in `signoff/pending`. Its placed setup before repair is -169.6 ps against the aim of -47 ps; no RTL change was made, since the paths (SAD score, upscaler window) are shared with the released block. Its RTL is not frozen yet.
-- Sign-off 8 rebuilt `nordend_sr` with 948 hold buffers and timing models that differ from release 1.1's in the last digits; it still ended in `SIGNOFF PASS`, and the cause of the difference was not found. CI (`.ci/run`) took 1,094 s in a fresh clone of `29e363d` with an empty HOME.
-- The hold report on both blocks (`runs/16_derivative_c7.rst`) finds the line store chain hops needed only at SS (197 of 360 in `nordend_sr`, 47 of 449 in `nordend_sr_c7`), and 340 and 568 buffers needed at no corner or mode.
+- The outline of `nordend_sr_c7` is stated in `doc/specification.rst`, but its locked limits have no outline goal yet, so no check holds its die area apart from the block's own settings and the floorplan check.
+- The layout of `nordend_sr` does not repeat exactly from one rebuild to the next: sign-off 8 and 9 gave 948 and 951 hold buffers against release 1.1's 947, and timing models that differ in the last digits, from the same netlist and thread count. Both ended in `SIGNOFF PASS`. The first stage that differs was not traced.
+- The hold report on the layouts of sign-off 8 (`runs/16_derivative_c7.rst`) finds the line store chain hops needed only at SS (197 of 360 in `nordend_sr`, 47 of 449 in `nordend_sr_c7`), and 340 and 568 buffers needed at no corner or mode.
 
 - Sign-off's RTL-to-netlist check passes, but 227 of its 25,606 compare points rest on 64 random runs of 20,000 cycles rather than a proof, and it compares with `scan_en` low only; in scan mode, the scan shift simulation checks only that each chain shifts. The 227 points of the release 1.1 closing run, the same as release 1.0's, are next-state functions of these registers, as the check lists them in its `points.txt`:
 
