@@ -10,7 +10,7 @@ The probe is that of ``runs/16_derivative_c7.rst``: the stitched database before
 
 Both paths end in a final adder that the mapper built as a ripple chain. On the window path, two ``FAx1`` levels after the ``partial`` registers were followed by 17 cells of carry chain (``MAJx2``, ``AO21x1``, ``OA21x2``), 438 ps from 395 to 833 ps. The score path ran through two carry chains of six and five cells. ``abc -D`` at 800 and at 700 ps in place of the period gave a netlist with exactly the same cells and area, so the mapper's delay target does not reach these chains.
 
-At seven columns both sums are now built by ``rtl/carry_save_sum.sv``: 3:2 levels down to two rows and a Kogge-Stone adder. Written as a plain ``+`` of two rows, the prefix adder came back as a ripple chain (an ``AO21x1`` and ``OA21x2`` pair per bit, trial A below). With a keep attribute on each generate and propagate level it stayed a prefix tree. ``nordend_sr`` keeps its adders, and its synthesis from the new tree is byte for byte release 1.1's netlist (``cmp`` of ``1_synth.v``).
+At seven columns both sums are now built by ``rtl/carry_save_sum.sv``: 3:2 levels down to two rows and a Kogge-Stone adder. Written as a plain ``+`` of two rows, the prefix adder came back as a ripple chain (an ``AO21x1`` and ``OA21x2`` pair per bit, trial A below). With a keep attribute on each generate and propagate level it stayed a prefix tree. The module's 3:2 level loop repeats the one in the upscaler's product tree, which stays as written so that the released netlist does not move. ``nordend_sr`` keeps its adders, and its synthesis from the new tree is byte for byte release 1.1's netlist (``cmp`` of ``1_synth.v``).
 
 .. list-table:: Worst setup slack before repair by register group (ps)
    :header-rows: 1
