@@ -10,7 +10,7 @@ The probe is that of ``runs/16_derivative_c7.rst``: the stitched database before
 
 Both paths end in a final adder that the mapper built as a ripple chain. On the window path, two ``FAx1`` levels after the ``partial`` registers were followed by 17 cells of carry chain (``MAJx2``, ``AO21x1``, ``OA21x2``), 438 ps from 395 to 833 ps. The score path ran through two carry chains of six and five cells. ``abc -D`` at 800 and at 700 ps in place of the period gave a netlist with exactly the same cells and area, so the mapper's delay target does not reach these chains.
 
-At seven columns both sums are now built by ``rtl/carry_save_sum.sv``: 3:2 levels down to two rows and a Kogge-Stone adder. Written as a plain ``+`` of two rows, the prefix adder came back as a ripple chain (an ``AO21x1`` and ``OA21x2`` pair per bit, trial A below). With a keep attribute on each generate and propagate level it stayed a prefix tree. The module's 3:2 level loop repeats the one in the upscaler's product tree, which stays as written so that the released netlist does not move. ``nordend_sr`` keeps its adders, and its synthesis from the new tree is byte for byte release 1.1's netlist (``cmp`` of ``1_synth.v``).
+At seven columns both sums are now built by ``rtl/carry_save_sum.sv``: 3:2 levels down to two rows and a Kogge-Stone adder. Written as a plain ``+`` of two rows, the prefix adder came back as a ripple chain (an ``AO21x1`` and ``OA21x2`` pair per bit, trial A below). With a keep attribute on each generate and propagate level it stayed a prefix tree. The module's 3:2 level loop repeats the one in the upscaler's product tree, which stays as written so that the released netlist does not move. ``nordend_sr`` keeps its adders, and its synthesis in sign-off 9 is byte for byte the netlist that ``b50c00e``, release 1.1, synthesizes on the same cell view (``cmp`` of ``1_synth.v``).
 
 .. list-table:: Worst setup slack before repair by register group (ps)
    :header-rows: 1
@@ -152,5 +152,16 @@ On the derivative the tree stage moved one branch buffer and one register (``cts
      - 100%, 100%, 99.1%, 98.9%
 
 Worst setup path of ``nordend_sr_c7`` at SS: ``u_upscaler/g_dot[1].partial[1][13]_reg`` to ``g_dot[3].operand[12]_reg`` (the vertical window), +35.1 ps. Worst hold at FF: ``g_match[0].u_match_array/low_new[2]_reg`` to ``g_candidate[6].low_patch[26]_reg``, +4.8 ps. Global routing had no overflow, 16.6% usage (M2 40.0%, M3 33.2%, M4 21.8%) and 420,592 um. SLVT fell from 5.5% to 0.2% of the instances, with the score and window paths now within the aim before repair. Which paths had taken the SLVT cells in sign-off 8 was not listed. The ECO stage took 1,616 s of the build. The layout picture is ``doc/layout_c7.png`` (``make picture BLOCK=nordend_sr_c7 THREADS=8`` in the clone).
+
+``make hold-report BLOCK=nordend_sr_c7 THREADS=8`` on the sign-off 9 layout in the same clone judged the 895 hold buffers in each of six runs (SS, TT and FF in ``func`` and ``shift``)::
+
+   hold: class at FF func                   buffers   SS func   TT func   FF func  SS shift  TT shift  FF shift    some    none
+   hold: chain hop from a register               57        17        21        23        17        21        23      23      34
+   hold: reg_clk offset from a register          81        81        81        81        81        81        81      81       0
+   hold: skew from a register                   514       229       354       434       229       354       434     434      80
+   hold: skew from an input port                243       236       232       235       236       232       235     236       7
+   hold: hold buffers                           895       563       688       773       563       688       773     774     121
+
+FF in function mode needs 773 of them and SS 563, and 121 are needed in no run. The hold report was not run on ``nordend_sr`` in this pass.
 
 ``nordend_sr`` passed again with the netlist of release 1.1, but its layout did not repeat exactly: 951 hold buffers (947 in sign-off 7, 948 in sign-off 8), setup +12.5 ps against +11.4 and hold +4.7 ps at FF against +5.4. Its cell area, wire length and power stay within 0.03% of release 1.1's record. The synthesized netlist is the same byte for byte and the thread count is pinned, so the spread arises in the layout tools. The first stage that differs was not traced. ``runs/signoff.csv`` holds this run's figures for both blocks.
