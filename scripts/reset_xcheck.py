@@ -117,8 +117,9 @@ def die_with_parent():
         pass
 
 
-def run(command, log_path, shown, timeout):
+def run(command, log_path, shown, timeout, follow=None):
     # The tool writes log_path in the run's own folder; shown is where the log is once the run ends.
+    # follow, if given, is called every half second while the tool runs and once after it ends.
     name = os.path.basename(command[0])
     say(f"{name}: {shlex.join(command)}")
     say(f"{name}: output to {shown}, limit {timeout} s")
@@ -142,6 +143,8 @@ def run(command, log_path, shown, timeout):
                 break
             except subprocess.TimeoutExpired:
                 pass
+            if follow:
+                follow()
             if time.time() - start > timeout:
                 stop_group(process)
                 raise Stop(f"{name} did not finish within {timeout} s and was killed; see {shown}")
@@ -153,6 +156,8 @@ def run(command, log_path, shown, timeout):
         stop_group(process)
         raise
     seconds = time.time() - start
+    if follow:
+        follow()
     if status < 0:
         raise Stop(f"{name} was killed by {signal.Signals(-status).name} after {seconds:.0f} s{last_line(log_path)}; "
                    f"see {shown}")
@@ -254,6 +259,43 @@ def kit_models(types, top, folder, platform):
     if missing:
         raise Stop(f"no kit model for {', '.join(missing)}")
     return files
+
+
+# Testbench lines
+# Each complete line of the simulation log is said as soon as it appears, and the verdict line is kept.
+class Testbench:
+    def __init__(self, path):
+        self.path = path
+        self.offset = 0
+        self.partial = b""
+        self.verdict = None
+        self.lines = 0
+
+    def __call__(self):
+        try:
+            with open(self.path, "rb") as file:
+                file.seek(self.offset)
+                data = file.read()
+        except OSError:
+            return
+        self.offset += len(data)
+        *complete, self.partial = (self.partial + data).split(b"\n")
+        for line in complete:
+            self.take(line.decode(errors="replace"))
+
+    def finish(self):
+        # Take a last line that has no newline
+        self()
+        if self.partial:
+            self.take(self.partial.decode(errors="replace"))
+            self.partial = b""
+
+    def take(self, line):
+        if line.strip() in ("reset_xcheck_tb: PASS", "reset_xcheck_tb: FAIL"):
+            self.verdict = line.split()[-1]
+        elif line.startswith("reset_xcheck_tb:"):
+            self.lines += 1
+            say(line[len("reset_xcheck_tb:"):].strip())
 
 
 # Work folder lock
@@ -379,23 +421,17 @@ def simulate(arguments, work, private):
     run([tools["iverilog"], "-g2012", "-s", "reset_xcheck_tb", f"-DBLOCK_TOP={arguments.top}", "-o", simulation,
          os.path.join(harness, "reset_xcheck_tb.sv"), *models, netlist],
         os.path.join(private, "iverilog.log"), os.path.join(work, "iverilog.log"), 900)
+    # Report every line of the testbench as it runs, and its verdict
     log_path = os.path.join(private, "simulation.log")
-    run([tools["vvp"], "-n", simulation], log_path, os.path.join(work, "simulation.log"), 900)
-
-    # Report every line of the testbench and its verdict
-    verdict = None
-    with open(log_path) as log:
-        for line in log:
-            if line.strip() in ("reset_xcheck_tb: PASS", "reset_xcheck_tb: FAIL"):
-                verdict = line.split()[-1]
-            elif line.startswith("reset_xcheck_tb:"):
-                say(line[len("reset_xcheck_tb:"):].strip())
+    testbench = Testbench(log_path)
+    run([tools["vvp"], "-n", simulation], log_path, os.path.join(work, "simulation.log"), 900, testbench)
+    testbench.finish()
     shown = os.path.join(work, "simulation.log")
-    if verdict is None:
+    if testbench.verdict is None:
         raise Stop(f"the simulation printed no verdict; see {shown}")
-    if verdict != "PASS":
-        raise Stop(f"control outputs are unknown or wrong after reset; see {shown}")
-    return "PASS, control outputs known and at their reset values"
+    if testbench.verdict != "PASS":
+        raise Stop(f"control outputs are unknown or wrong after reset or in the frames after it; see {shown}")
+    return "PASS, control outputs known and at their reset values, and every frame complete"
 
 
 def finish(status, line):
