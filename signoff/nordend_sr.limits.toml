@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# about 48,000 instances planned; the ceiling is twice that
-cells = 96000
+# about 48,000 instances planned
+cells = 48000
 
 [limits]
 ir_drop_pct = 2.0

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# about 48,000 instances planned at seven candidate columns; the ceiling is twice that
-cells = 96000
+# about 48,000 instances planned
+cells = 48000
 
 [limits]
 ir_drop_pct = 2.0
@@ -58,3 +58,10 @@ output_ns = [0.0, 1.035]
 [[goal]]
 figure = "bench_line_cycles"
 max = 4024
+
+# outline fixed at RTL freeze: 53% over the area left by the macros, their halos and the
+# monitor keep-out, 1.3 wide to 1 tall (202.176 x 155.520 um die)
+[[goal]]
+figure = "die_area_um2"
+min = 31420
+max = 31443
