@@ -135,8 +135,8 @@ The derivative was reviewed for what breaks when the same RTL is built at seven 
    * - D1
      - The sizing method gives the derivative a core of 195.264 x 149.040 um, both at the 7,254 um2 of the seven-column synthesis in the specification's table and at the 7,261 um2 of its first synthesis. With the macro row flush east, the mouth of the channel between macros 0 and 1 is 1.63 um from the monitor keep-out against the 2 um rule, so ``flow/floorplan.py`` stops and the floorplan check fails. This holds for any synthesized area from about 7,015 to 7,457 um2.
      - high
-     - The clearance is part of the outline derivation, and ``flow/floorplan.py`` stops when it is under 2 um. The first pass stood the macro row 1.08 um off the east core edge (``MACRO_EAST_GAP`` in ``flow/blocks/nordend_sr_c7.mk``), which gave 2.41 um with the same core. The frozen RTL synthesizes to 7,561.3 um2 and sizes the next core height, 197.856 x 151.200 um, where the row flush east clears the mouth by 2.78 um, so the gap is 0 as in ``nordend_sr``.
-     - ``make floorplan`` on the derivative reports 2.78 um to that mouth, and ``make check-floorplan`` judges the clearance and the east gap. On the first pass's core with ``MACRO_EAST_GAP=0`` the floorplan stopped with "monitor keep-out is within 2 um of a halo or channel mouth" at 1.63 um.
+     - The clearance is part of the outline derivation, and ``flow/floorplan.py`` stops when it is under 2 um. The first pass stood the macro row 1.08 um off the east core edge (``MACRO_EAST_GAP`` in ``flow/blocks/nordend_sr_c7.mk``), which gave 2.41 um with the same core. The frozen RTL synthesizes to 7,561.3 um2 and sizes the next core height, 197.856 x 151.200 um, where the row flush east clears the mouth by 3.50 um with the keep-out centred on the outline's thirds, so the gap is 0 as in ``nordend_sr``.
+     - ``make floorplan`` on the derivative reports 3.50 um to that mouth, and ``make check-floorplan`` judges the clearance and the east gap. On the first pass's core with ``MACRO_EAST_GAP=0``, and the keep-out then centred on the core's thirds, the floorplan stopped with "monitor keep-out is within 2 um of a halo or channel mouth" at 1.63 um.
    * - D2
      - The bench expects the five-column ID, 0x4E530105, in its AXI checks and after restoring the defaults. The derivative reads 0x4E530107, so its ``test=axi`` run fails, and with it the sign-off checks ``bench``, ``gatesim`` and ``mutants``.
      - medium

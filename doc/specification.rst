@@ -418,7 +418,7 @@ The outline is sized from the synthesized standard-cell area at 53% utilization 
 
 The eight macros (16.72 x 84 um) form one row flush with the north and east core edges, in R0 and MY only because their pins and supply stripes are on M4. Numbered west to east, macro 0 is MY, so its pins face east, and the orientations alternate from there. Macros 1 and 2, 3 and 4, and 5 and 6 stand back to back, and macro 7 puts its pinless edge against the east edge. The four channels, between 0 and 1, 2 and 3, 4 and 5, and 6 and 7, are 7.02 um wide and each serves two pin edges. A 2 um halo surrounds each group. West of the row, a full-height strip holds the input stage, the register file under the AXI pins, and the configuration copies.
 
-The 14 x 14 um keep-out for the SoC's process and thermal monitor is centred one third of the way in from the west and south core edges, at (66.24, 51.12) um. It holds no cells and no M1 to M4 wires. It lies south of the back-to-back pair 1 and 2, 4.92 um from their halo and 2.94 um from the mouth of the channel between macros 0 and 1.
+The 14 x 14 um keep-out for the SoC's process and thermal monitor is centred one third of the way in from the west and south edges of the block's outline, at (65.52, 50.40) um, and spans (58.52, 43.40) to (72.52, 57.40) um. It holds no cells and no M1 to M4 wires. It lies south of the back-to-back pair 1 and 2, 5.64 um from their halo and 2.30 um from the mouth of the channel between macros 0 and 1, against the rule of at least 2 um from every halo and channel mouth.
 
 Pixel input pins are on the west edge, pixel output pins on the east edge, the AXI4-Lite, clock and reset pins on the north edge over the west strip, and the scan pins on the south edge. Signals use M1 to M7, and M8 and M9 carry only VDD and VSS.
 
@@ -532,18 +532,18 @@ The outline follows the rule of ``nordend_sr``, 53% utilization over the area le
    * - Die
      - 202.176 x 155.520 um = 31,442.4 um2, aspect 1.300 (2.16 um margin on each side)
    * - Keep-out clearance
-     - 2.78 um to the mouth of the channel between line stores 0 and 1, against the 2 um rule
+     - 3.50 um to the mouth of the channel between line stores 0 and 1, against the 2 um rule
 
 The core height is snapped up in steps of 2.16 um (eight rows), so every macro pin lands on an M4 track, and the width in steps of 0.432 um (eight sites). The floorplan sums the cell masters of the database, and the synthesis size report gives the same 7,561.3 um2 once the eight line stores' 11,007.5 um2 are taken off.
 
-The keep-out clearance is part of the derivation. The first synthesis of the derivative (7,261.1 um2, before the adders above) sized a core of 195.264 x 149.040 um. There the keep-out came 1.63 um from the mouth of the channel between line stores 0 and 1 with the macro row flush east, and ``flow/floorplan.py`` stopped with ``floorplan: ERROR monitor keep-out is within 2 um of a halo or channel mouth``, so that pass stood the row 1.08 um off the east core edge. The frozen RTL's synthesis sizes the next step of core height, where the flush row clears the mouth by 2.78 um. The macro row is therefore flush east, as in ``nordend_sr``.
+The keep-out clearance is part of the derivation, because ``flow/floorplan.py`` stops when the keep-out comes within 2 um of a halo or channel mouth. With this core and the macro row flush east, as in ``nordend_sr``, it clears the nearest mouth by 3.50 um.
 
 Floorplan
 ~~~~~~~~~
 
 The macro row has the orientations, groups and 7.02 um channels of ``nordend_sr`` and lies against the north core edge at y = 69.360 um. Line store 0 (MY) is placed at x = 38.176 um, the orientations alternate from there, and line store 7 (R0) is at x = 183.296 um, flush with the east core edge at 200.016 um. The west strip is 34.016 um wide, from the core edge at 2.16 um to the halo of line store 0 at 36.176 um.
 
-The monitor keep-out is centred one third of the way in from the west and south core edges, at (68.112, 52.560) um, and spans (61.112, 45.560) to (75.112, 59.560) um. It must keep at least 2 um from every halo and channel mouth.
+The monitor keep-out is centred one third of the way in from the west and south edges of the outline, at (67.392, 51.840) um, and spans (60.392, 44.840) to (74.392, 58.840) um. It must keep at least 2 um from every halo and channel mouth.
 
 .. list-table:: Keep-out clearances
    :header-rows: 1
@@ -551,11 +551,11 @@ The monitor keep-out is centred one third of the way in from the west and south 
    * - Nearest object
      - Clearance (um)
    * - Mouth of the channel between line stores 0 and 1
-     - 2.78
+     - 3.50
    * - Halo of line stores 1 and 2
-     - 7.80
+     - 8.52
    * - Halo of line store 0
-     - 8.87
+     - 9.21
 
 The pins are on the same edges, on the same layers and in the same order as for ``nordend_sr``, with 14 on the west edge and 14 on the east edge on M4, 116 on the north edge and 17 on the south edge on M5. Their positions follow the larger die.
 

@@ -191,9 +191,9 @@ channels = []
 for left, right in ((0, 1), (2, 3), (4, 5), (6, 7)):
     channels.append((macro_boxes[left][2], macro_y, macro_boxes[right][0], core[3]))
 
-# Block the monitor keep-out for cells and M1 to M4
-center_x = core[0] + core_width / 3
-center_y = core[1] + core_height / 3
+# Block the monitor keep-out for cells and M1 to M4, centred on the outline's thirds
+center_x = die[0] + (die[2] - die[0]) / 3
+center_y = die[1] + (die[3] - die[1]) / 3
 monitor = (center_x - keepout / 2, center_y - keepout / 2, center_x + keepout / 2, center_y + keepout / 2)
 monitor_dbu = [to_dbu(value) for value in monitor]
 odb.dbBlockage_create(block, *monitor_dbu)

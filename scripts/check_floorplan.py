@@ -172,7 +172,7 @@ def check_keepout():
         return None
     keepout = found[0]
     center = ((keepout[0] + keepout[2]) / 2, (keepout[1] + keepout[3]) / 2)
-    expected = (core[0] + (core[2] - core[0]) / 3, core[1] + (core[3] - core[1]) / 3)
+    expected = (die[0] + (die[2] - die[0]) / 3, die[1] + (die[3] - die[1]) / 3)
     offset = math.hypot(center[0] - expected[0], center[1] - expected[1])
     report("keep-out position", f"centre ({center[0]:.2f}, {center[1]:.2f}), {offset:.2f} um off 1/3",
            offset < 0.5)
