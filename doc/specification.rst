@@ -227,7 +227,7 @@ Line stores
 
 Each line store holds one source line of up to 162 words of 12 pixels (pixel ``12w + i`` in bits ``10i + 9`` to ``10i`` of word ``w``). Seven stores are read for the current output line and the eighth is filled by the input. When both output lines of source row ``y`` are done, the store that held the oldest row no longer needed is given to the input. The input can therefore run one source line ahead of the output within a frame. At the end of a frame the last output rows need only rows ``H - 4`` to ``H - 1``, so up to four rows of the next frame are accepted while the current frame is finished.
 
-Output row ``y`` starts when source row ``min(y + 3, H - 1)`` is complete. The line stores' chip enables are held low while ``scan_en`` is high.
+Output row ``y`` starts when source row ``min(y + 3, H - 1)`` is complete. With ``out_ready`` high, its first pixel is transferred at most 4r + 21 cycles after the last pixel of that row (37 at ``C`` = 5, 41 at ``C`` = 7). The line stores' chip enables are held low while ``scan_en`` is high.
 
 Configuration
 -------------
@@ -242,7 +242,7 @@ A new set of values is committed with ``CTRL.UPDATE``:
 
 Both copies therefore change for the same frame, and the old frame's last pixels are finished with the old gains. While ``UPDATE`` is 1 the register file refuses writes to the committed set (``interface.rst`` gives the responses), so the values loaded at step 3 are those that were present at step 2. The first frame after a core reset loads both copies from the register file whatever the value of ``UPDATE``, so a reset of the core domain alone keeps the programmed settings in force. Between that frame's ``in_sof`` and its output line 0 the register file is not frozen unless ``UPDATE`` is set, so software should change the configuration only through ``UPDATE``.
 
-``CTRL.ENABLE`` acts at frame starts. While it is 0 and no frame is being received, ``in_ready`` is low. A frame that has started is always received and produced to the end.
+``CTRL.ENABLE`` acts at frame starts. While it is 0 and no frame is being received, ``in_ready`` is low. A frame that has started, including one that an early ``in_sof`` starts while ``ENABLE`` is 0, is always received and produced to the end.
 
 Framing
 -------
@@ -262,7 +262,7 @@ The input stage counts columns and rows against its input copy and forwards exac
      - ``FRAME_ERROR``
    * - Short line
      - ``in_eol`` on column ``c < W - 1``
-     - columns ``c + 1`` to ``W - 1`` are filled with 0
+     - columns ``c + 1`` to ``W - 1`` are filled with 0 (the port can take pixels meanwhile and holds them)
      - ``LINE_ERROR``
    * - Long line (or missing ``in_eol``)
      - no ``in_eol`` on column ``W - 1``
@@ -270,8 +270,8 @@ The input stage counts columns and rows against its input copy and forwards exac
      - ``LINE_ERROR``
    * - Early ``in_sof``
      - ``in_sof`` on any pixel other than the first of a frame
-     - the rest of the current frame is filled with 0 (``in_ready`` is low meanwhile), then the pixel starts a new frame
-     - ``FRAME_ERROR``
+     - the rest of the current frame is filled with 0 (the port takes at most one more pixel, which it holds, and ``in_ready`` is then low until the fill has ended), then the pixel starts a new frame
+     - ``FRAME_ERROR`` only (the cut line sets no ``LINE_ERROR``)
 
 While dropping the rest of a long line, a pixel with ``in_sof`` is treated as an early ``in_sof``. A fill runs at up to one pixel per cycle, as fast as the line stores accept it. Each event sets its bit once.
 
@@ -317,7 +317,7 @@ Each reset acts on its own domain only. The reset port drives the port handshake
    * - first transfer accepted
      - ``t1 + 4``
 
-A reset of one cycle (``t0 = t1``) is enough. While the core domain is in reset, the pipeline, the line store control, the input stage, the output buffer, the status bits and the frame counter are cleared, and the register file keeps its contents. After it, the core waits for the next ``in_sof``, which commits as described above. While the register domain is in reset, the register file returns to its reset values and any transfer in progress is dropped without a response. The core finishes its frames with the copies it holds, and does not start a new one while ``ENABLE`` is 0.
+A reset of one cycle (``t0 = t1``) is enough. While the core domain is in reset, the pipeline, the line store control, the input stage, the output buffer, the status bits and the frame counter are cleared, and the register file keeps its contents. After it, the core waits for the next ``in_sof``, which commits as described above. While the register domain is in reset, the register file returns to its reset values and any transfer in progress is dropped without a response. A write that completes at ``t0`` or ``t0 + 1`` gets no response but may take effect, so a ``STATUS`` clear among them may act. The core finishes its frames with the copies it holds, and does not start a new one while ``ENABLE`` is 0.
 
 Modes
 ~~~~~
