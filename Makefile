@@ -34,7 +34,7 @@ LOGS = $(BUILD)/logs
 RUN = mkdir -p $(LOGS) $(BUILD)/reports && /usr/bin/time -f "$@: %e s, %M kB peak" timeout $(TIME_LIMIT) env
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all view synth floorplan pdn ir place stitch ci-place check-floorplan image scan-shift reset-xcheck latency clock-report scan-enable-report hold-report power-sources ci signoff FORCE
+.PHONY: all view synth floorplan pdn ir place stitch ci-place check-floorplan image scan-shift reset-xcheck latency bench-tests clock-report scan-enable-report hold-report power-sources ci signoff FORCE
 all: place
 
 # Content stamps
@@ -154,6 +154,10 @@ reset-xcheck: $(BUILD)/1_synth.v
 latency:
 	$(RUN) $(PYTHON) scripts/latency.py --design $(DESIGN) --work $(BUILD)/latency 2>&1 \
 	  | tee $(LOGS)/latency.log
+
+# Defect tests of the testbench, on both blocks whatever BLOCK is
+bench-tests:
+	$(RUN) $(PYTHON) scripts/bench_tests.py 2>&1 | tee $(LOGS)/bench_tests.log
 
 # Clock tree figures on the final layout, one corner a session
 clock-report: $(BUILD)/6_final.odb

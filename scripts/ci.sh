@@ -69,8 +69,10 @@ released_checks() {
     run_step "$released.latency" make BLOCK="$released" latency
 }
 
-# Run the model tests, then the function checks and the released block's checks beside the flow
+# Run the model tests and the bench's defect tests of both blocks, then the function checks and the
+# released block's checks beside the flow
 run_step model python3 model/test_model.py
+run_step bench-tests python3 scripts/bench_tests.py --jobs 4
 start_group "$released.function" function_checks "$released"
 start_group "$derivative.function" function_checks "$derivative"
 start_group "$released.checks" released_checks

@@ -56,6 +56,9 @@ module nordend_sr_tb;
   localparam logic [7:0] OpRamp = 8'h0C;
   localparam logic [7:0] OpTaken = 8'h0D;
   localparam logic [7:0] OpStall = 8'h0E;
+  localparam logic [7:0] OpWaitOutWithin = 8'h0F;
+  localparam logic [7:0] OpBefore = 8'h10;
+  localparam logic [7:0] OpClose = 8'h11;
 
   // Ports
   logic core_clk, reg_clk, core_rst_n, reg_rst_n;
@@ -137,6 +140,14 @@ module nordend_sr_tb;
   int line_count = 0;
   bit out_pending = 1'b0;
   logic [11:0] out_pending_word = '0;
+  int frame_lines = 0;
+  int frame_width = 0;
+  int line_length = 0;
+  int closed_from = -1;
+  int last_input_edge = 0;
+  int copy_width = -1;
+  int copy_height = -1;
+  int reset_delay = 0;
 
   int ramp_kind [FrameDepth];
   int ramp_width [FrameDepth];
@@ -194,7 +205,16 @@ module nordend_sr_tb;
       $display("ERROR [edge %0d] %s", edge_count, message);
   endfunction
 
+  function automatic void show_frame_size();
+    if (out_frames > 0 && line_length == 0)
+      $display("output frame %0d: %0d lines of %0d pixels", out_frames - 1, frame_lines, frame_width);
+    else if (out_frames > 0)
+      $display("output frame %0d: %0d lines of %0d pixels, then %0d pixels without out_eol",
+               out_frames - 1, frame_lines, frame_width, line_length);
+  endfunction
+
   task automatic finish_run();
+    show_frame_size();
     $display("summary: %0d input words, %0d of %0d output words, %0d AXI responses, %0d errors",
              in_index, out_index, out_total, axi_responses, errors);
     if (errors == 0)
@@ -347,6 +367,10 @@ module nordend_sr_tb;
       if (in_index == resume_index) resume_accept_edge = edge_count;
       if (in_words[in_index][12] && ((edge_count & 1) != align_parity))
         fail($sformatf("aligned input word %0d taken at the wrong phase", in_index));
+      if (closed_from >= 0 && in_index >= closed_from)
+        fail($sformatf("input word %0d (in_sof %0b) taken with ENABLE 0, %0d cycles after the last word of the frame",
+                       in_index, in_words[in_index][11], edge_count - last_input_edge));
+      if (closed_from < 0 || in_index < closed_from) last_input_edge = edge_count;
       in_index++;
     end
 
@@ -355,6 +379,10 @@ module nordend_sr_tb;
       last_progress = edge_count;
       word = {out_sof, out_eol, out_data};
       if (out_sof) begin
+        show_frame_size();
+        frame_lines = 0;
+        frame_width = 0;
+        line_length = 0;
         pos_x = 0;
         pos_y = 0;
         out_frames++;
@@ -373,6 +401,12 @@ module nordend_sr_tb;
       end
       check_ramp(out_frames - 1, pos_x, pos_y, out_data);
       out_index++;
+      line_length++;
+      if (out_eol) begin
+        if (frame_lines == 0) frame_width = line_length;
+        frame_lines++;
+        line_length = 0;
+      end
       line_first = out_eol;
       if (out_eol) begin
         pos_x = 0;
@@ -1015,6 +1049,32 @@ module nordend_sr_tb;
                threshold, threshold - 2, threshold - 1);
   endtask
 
+  // Register reset sampled a chosen number of cycles after a held in_sof
+  task automatic reset_after_sof(input int offset);
+    int word, accept_edge, sample_edge;
+    hold_next_marked(word);
+    if (word >= in_count) return;
+
+    // pick the in_sof edge so that a reg_clk edge falls at the offset
+    // A control run adds reset_delay to move the reset past the frame's output line 0.
+    accept_edge = edge_count + 8;
+    if ((accept_edge + offset + reset_delay) % 2 == 0) accept_edge++;
+    sample_edge = accept_edge + offset + reset_delay;
+    release_edge = accept_edge;
+    while (edge_count < sample_edge - 1) core_tick();
+    reg_rst_n = 1'b0;
+    core_tick();
+    reg_rst_n = 1'b1;
+
+    while (in_index <= word) core_tick();
+    hold_index = -1;
+    if (hold_accept_edge != accept_edge)
+      fail($sformatf("reset after in_sof: in_sof taken at edge %0d, expected %0d", hold_accept_edge, accept_edge));
+    $display("register reset sampled at edge %0d, %0d cycles after the in_sof of input word %0d, %0d output words taken",
+             sample_edge, sample_edge - hold_accept_edge, word, out_index);
+    repeat (6) reg_tick();
+  endtask
+
   // Core reset in traffic
   task automatic core_reset(input int cycles, input int next_in, input int next_out);
     int first, last;
@@ -1130,7 +1190,7 @@ module nordend_sr_tb;
     logic [31:0] data, mask, value;
     logic [7:0] aux;
     logic [1:0] response;
-    int polls;
+    int polls, deadline, taken;
 
     for (int step = 0; step < script_count; step++) begin
       {op, address, data, mask, aux} = script[step];
@@ -1162,6 +1222,7 @@ module nordend_sr_tb;
           else if (address == 2) clear_race(data, mask);
           else if (address == 3) update_race(data);
           else if (address == 4) update_race_summary();
+          else if (address == 5) reset_after_sof(data);
           else fail($sformatf("unknown bench call %0d", address));
         end
         OpRamp: begin
@@ -1177,6 +1238,22 @@ module nordend_sr_tb;
           if (in_index != data)
             fail($sformatf("%0d input words taken, expected %0d", in_index, data));
         end
+        OpWaitOutWithin: begin
+          deadline = edge_count + int'(mask);
+          while (out_index < data && edge_count < deadline) core_tick();
+          if (out_index < data) begin
+            fail($sformatf("%0d of %0d output words within %0d cycles, %0d output frames started",
+                           out_index, data, mask, out_frames));
+            finish_run();
+          end
+        end
+        OpBefore: begin
+          taken = address == 0 ? in_index : out_index;
+          if (taken >= data)
+            fail($sformatf("step %0d came too late: %0d %s words taken, expected fewer than %0d",
+                           step, taken, address == 0 ? "input" : "output", data));
+        end
+        OpClose: closed_from = address == 1 ? int'(data) : -1;
         default: fail($sformatf("unknown script operation %02h", op));
       endcase
     end
@@ -1225,6 +1302,19 @@ module nordend_sr_tb;
       fail($sformatf("line time %0d to %0d cycles, expected %0d at reach %0d", shortest, longest, LineCycles, Reach));
   endtask
 
+  // Power-up value of the input copy
+  // The bench of the sign-off command must not reach inside the block, so this is built only where
+  // the runner of the defect tests names the instance. The write at time 0, before either reset,
+  // models the value that the input copy powers up with.
+`ifdef BENCH_INPUT_COPY
+  initial begin
+    if ($value$plusargs("copy_width=%d", copy_width)) `BENCH_INPUT_COPY.input_width = 11'(copy_width);
+    if ($value$plusargs("copy_height=%d", copy_height)) `BENCH_INPUT_COPY.input_height = 12'(copy_height);
+    if (copy_width >= 0 || copy_height >= 0)
+      $display("input copy powers up at %0d x %0d", `BENCH_INPUT_COPY.input_width, `BENCH_INPUT_COPY.input_height);
+  end
+`endif
+
   // Main sequence
   initial begin
     core_rst_n = 1'b0;
@@ -1253,6 +1343,7 @@ module nordend_sr_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("phase=%d", align_parity));
+    void'($value$plusargs("reset_delay=%d", reset_delay));
     rng = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     case_name = test_name;
     stall_out = test_name == "stalls";
@@ -1261,6 +1352,10 @@ module nordend_sr_tb;
     $display("run %s seed %0d phase %0d, core_clk %0.6f ns", test_name, seed, align_parity, period_ns);
     $display("block of %0d candidate columns, ID %08h, cases in %s", Columns, BlockId, `BENCH_CASES);
     load_case();
+`ifndef BENCH_INPUT_COPY
+    if ($test$plusargs("copy_width") || $test$plusargs("copy_height"))
+      fail("a power-up value of the input copy needs the bench built with BENCH_INPUT_COPY");
+`endif
 
     // release both resets
     core_tick(8);

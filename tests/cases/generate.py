@@ -27,6 +27,7 @@ OP_END, OP_WRITE, OP_READ, OP_POLL = 0x00, 0x01, 0x02, 0x03
 OP_FEED, OP_WAIT_IN, OP_WAIT_OUT = 0x04, 0x05, 0x06
 OP_CORE_RESET, OP_REG_RESET, OP_IDLE = 0x07, 0x08, 0x09
 OP_NOTE, OP_CALL, OP_RAMP, OP_TAKEN, OP_STALL = 0x0A, 0x0B, 0x0C, 0x0D, 0x0E
+OP_WAIT_OUT_WITHIN, OP_BEFORE, OP_CLOSE = 0x0F, 0x10, 0x11
 
 ALIGN = 1 << 12
 RACE = 1 << 13
@@ -38,6 +39,12 @@ OUTPUT = Path(__file__).resolve().parent
 
 # CTRL write offsets after in_sof, in core_clk cycles
 UPDATE_RACE_OFFSETS = range(0, 26)
+
+# Register reset offsets after a committing in_sof, in core_clk cycles
+RESET_OFFSETS = range(0, 4)
+
+# Longest wait for the expected output of a defect case, in core_clk cycles
+OUTPUT_LIMIT = 20000
 
 SHARP_COEF = (-6, 35, 108, -9, -9, 108, 35, -6)
 SOFT_COEF = (-1, 20, 116, -7, -7, 116, 20, -1)
@@ -89,6 +96,17 @@ class Case:
         self.collect()
         self.step(OP_WAIT_OUT, 0, len(self.outputs))
         self.step(OP_IDLE, 0, 40)
+
+    def drain_within(self, cycles=OUTPUT_LIMIT):
+        self.collect()
+        self.step(OP_WAIT_OUT_WITHIN, 0, len(self.outputs), cycles)
+        self.step(OP_IDLE, 0, 40)
+
+    def before_input(self, count):
+        self.step(OP_BEFORE, 0, count)
+
+    def before_output(self, count):
+        self.step(OP_BEFORE, 1, count)
 
     def note(self):
         self.notes += 1
@@ -727,6 +745,194 @@ def axi(rng):
     case.save()
 
 
+# Defect cases
+# Each gives a frame of known content to a commit, a reset or ENABLE at a set point, and expects the
+# frames that the model produces from the documented rules.
+
+def commit_register_reset(rng):
+    case = Case("commit_register_reset")
+    for offset in RESET_OFFSETS:
+        for width, height, coef in ((24, 10, SHARP_COEF), (16, 8, SOFT_COEF)):
+            case.note()
+            case.write_set(16, 8)
+            case.commit()
+            case.frame(textured_image(16, 8, rng))
+            case.feed()
+            case.drain_within()
+            case.poll_update_clear()
+
+            # commit a new set, then reset the register file just after its in_sof
+            case.write_set(width, height, coef, random_gain(rng))
+            case.commit()
+            case.frame(textured_image(width, height, rng), marks={(0, 0): RACE})
+            case.feed()
+            case.block.register_reset()
+            case.step(OP_CALL, 5, offset)
+            case.write(CTRL, ENABLE)
+            case.frame(textured_image(width, height, rng))
+            case.feed()
+            case.drain_within()
+    case.read(STATUS, expect=(3 * 2 * len(RESET_OFFSETS)) << 8)
+    case.save()
+
+
+def commit_register_update(rng):
+    case = Case("commit_register_update")
+    case.write_set(16, 8)
+    case.write(CTRL, ENABLE)
+
+    # frame A, with the set of frame B written once A has loaded its pixel copy
+    case.note()
+    case.frame(textured_image(16, 8, rng))
+    case.feed()
+    case.collect()
+    a_end = len(case.outputs)
+    case.step(OP_WAIT_OUT, 0, 1)
+    case.write_set(24, 8, SHARP_COEF)
+    case.commit()
+
+    # frame B, register reset after its in_sof while A is still produced
+    case.note()
+    case.frame(textured_image(24, 8, rng), marks={(0, 0): RACE})
+    case.feed()
+    case.block.register_reset()
+    case.step(OP_CALL, 5, 3)
+    case.before_output(a_end)
+
+    # restore the set with UPDATE before output line 0 of B
+    case.write_set(16, 8)
+    case.commit()
+    case.read(CTRL, expect=ENABLE | UPDATE)
+    case.before_output(a_end)
+    case.note()
+    case.frame(textured_image(16, 8, rng))
+    case.frame(noise_image(16, 8, rng))
+    case.feed()
+    case.drain_within()
+    case.read(STATUS, expect=4 << 8)
+    case.poll_update_clear()
+    case.read(CTRL, expect=ENABLE)
+    case.save()
+
+
+def core_reset_frame(case, rng, old_coef, taken_before, width, height, coef):
+    # program the old set and run a frame with it
+    case.write_set(24, 8, old_coef, random_gain(rng))
+    case.write(CTRL, ENABLE)
+    case.note()
+    case.frame(textured_image(24, 8, rng))
+    case.feed()
+    case.drain_within()
+
+    # reset the idle core, which takes the in_sof pixel of the next frame
+    case.block.core_reset()
+    start = len(case.inputs)
+    case.collect()
+    case.step(OP_CORE_RESET, 1, start, len(case.outputs))
+    case.note()
+    image = textured_image(24, 8, rng)
+    pixels = [(value, x == 0 and y == 0, x == 23) for y, row in enumerate(image) for x, value in enumerate(row)]
+    for value, sof, eol in pixels[:taken_before]:
+        case.pixel(value, sof=sof, eol=eol)
+    case.step(OP_FEED, 0, len(case.inputs))
+    case.wait_in(len(case.inputs))
+
+    # commit a new set while the source pauses
+    case.write_set(width, height, coef, random_gain(rng))
+    case.commit()
+    case.collect()
+    case.before_output(len(case.outputs) + 1)
+    for value, sof, eol in pixels[taken_before:]:
+        case.pixel(value, sof=sof, eol=eol)
+    case.note()
+    size = (width or 24, height or 8)
+    case.frame(textured_image(*size, rng))
+    case.frame(noise_image(*size, rng))
+    case.feed()
+    case.drain_within()
+    case.read(STATUS, expect=3 << 8)
+    case.poll_update_clear()
+    case.read(CTRL, expect=ENABLE)
+
+
+def commit_core_reset(rng):
+    case = Case("commit_core_reset")
+    core_reset_frame(case, rng, SHARP_COEF, 1, 16, 10, SOFT_COEF)
+    case.save()
+
+
+def commit_core_reset_coef(rng):
+    case = Case("commit_core_reset_coef")
+    core_reset_frame(case, rng, SHARP_COEF, 2, None, None, SOFT_COEF)
+    case.save()
+
+
+def power_up(rng):
+    case = Case("power_up")
+    case.write_set(16, 8)
+    case.write(CTRL, ENABLE)
+    case.note()
+    case.frame(textured_image(16, 8, rng))
+    case.feed()
+    case.drain_within()
+    case.read(STATUS, expect=1 << 8)
+    case.save()
+
+
+def enable_stop_frame(case, rng, width, last_line):
+    # frame A at one pixel a cycle, frame B offered right behind it
+    image = textured_image(width, 8, rng)
+    start = len(case.inputs)
+    for y, row in enumerate(image):
+        count = last_line if y == len(image) - 1 else width
+        for x in range(count):
+            case.pixel(row[x % width], sof=x == 0 and y == 0, eol=x == count - 1)
+    a_end = len(case.inputs)
+    case.step(OP_FEED, 0, a_end + width * 8)
+    case.wait_in(start + 1)
+
+    # clear ENABLE while A streams, and expect B held at the port
+    case.write(CTRL, 0)
+    case.before_input(a_end - width)
+    case.step(OP_CLOSE, 1, a_end)
+    case.wait_in(a_end)
+    case.step(OP_IDLE, 0, 400)
+    case.step(OP_TAKEN, 0, a_end)
+    case.drain_within()
+
+    # set ENABLE again, and expect B received and produced
+    case.step(OP_CLOSE, 0)
+    case.write(CTRL, ENABLE)
+    case.frame(textured_image(width, 8, rng))
+    case.drain_within()
+
+
+def enable_stop(rng):
+    case = Case("enable_stop")
+    case.write_set(16, 8)
+    case.write(CTRL, ENABLE)
+    case.note()
+    enable_stop_frame(case, rng, 16, 16)
+    case.write(WIDTH, 32, expect=model.OKAY)
+    case.commit()
+    case.note()
+    enable_stop_frame(case, rng, 32, 32)
+    case.read(STATUS, expect=4 << 8)
+    case.save()
+
+
+def enable_stop_drop(rng):
+    case = Case("enable_stop_drop")
+    case.write_set(24, 8)
+    case.write(CTRL, ENABLE)
+    case.note()
+    enable_stop_frame(case, rng, 24, 24 + 5)
+    case.read(STATUS, expect=2 << 8 | 1)
+    case.write(STATUS, 0x3)
+    case.read(STATUS, expect=2 << 8)
+    case.save()
+
+
 def main():
     global CANDIDATE_COLUMNS, OUTPUT, HEADER
     parser = argparse.ArgumentParser()
@@ -747,6 +953,12 @@ def main():
     builders = [workload, edges, frames, stalls, framing, resets, axi]
     for number, builder in enumerate(builders):
         builder(random.Random(1000 + number))
+
+    # Defect cases, each with a generator of its own so that the earlier files stay as they are
+    defect_builders = [commit_register_reset, commit_register_update, commit_core_reset,
+                       commit_core_reset_coef, power_up, enable_stop, enable_stop_drop]
+    for number, builder in enumerate(defect_builders):
+        builder(random.Random(2000 + number))
 
 
 if __name__ == "__main__":
