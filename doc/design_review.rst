@@ -40,8 +40,8 @@ The plan was reviewed against the requirements before any design work, by review
    * - L1
      - Frame N+1's ``in_sof`` and first rows are accepted while frame N's last eight output lines are produced. One shadow loaded at ``in_sof`` gives frame N's tail the new settings, and one loaded at the output frame start checks frame N+1's input against the old ``WIDTH``.
      - high
-     - An input copy loaded at ``in_sof`` and a pixel copy loaded before output line 0 of the same frame.
-     - bench ``test=frames`` (back-to-back frames with different geometry, coefficients and gains)
+     - An input copy and a held set loaded at ``in_sof``, and a pixel copy loaded from the held set before output line 0 of the same frame.
+     - bench ``test=frames`` (back-to-back frames with different geometry, coefficients and gains), and ``make bench-tests`` runs ``commit_register_reset``, ``commit_register_update``, ``commit_core_reset`` and ``commit_core_reset_coef`` (register and core resets between a commit and the frame's pixel load)
    * - L2
      - With a pipelined reset tree the handshakes fall only after the reset pulse, so a transfer in the first cycle after reset is accepted and then lost.
      - high

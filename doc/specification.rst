@@ -188,7 +188,7 @@ Units
    * - ``axi_lite_regs``
      - AXI4-Lite slave and register file on ``reg_clk``
    * - ``config_shadow``
-     - core-domain input and pixel copies of the configuration, the commit of ``CTRL.UPDATE`` and the status bits
+     - core-domain copies of the configuration (input copy, held set and pixel copy), the commit of ``CTRL.UPDATE`` and the status bits
    * - ``reset_tree``
      - boundary register and pipelined reset tree of one clock domain
    * - ``clock_gate``
@@ -237,10 +237,10 @@ The register file lives in the ``reg_clk`` domain. The core works from two shado
 A new set of values is committed with ``CTRL.UPDATE``:
 
 1. Software writes the new values and then sets ``CTRL.UPDATE``.
-2. When the input stage takes in the next ``in_sof``, the core decides once whether that frame commits. It commits if it is the first frame after a core reset, or if ``UPDATE`` is 1 and no earlier commit is still in progress. A committing frame loads the input copy at that edge.
-3. The decision travels with the frame. Before output line 0 of the frame starts, ``line_control`` waits until no pixel of the previous frame is left in the pipeline. A committing frame then loads the pixel copy. If it committed because ``UPDATE`` was 1, the core then clears ``UPDATE``.
+2. When the input stage takes in the next ``in_sof``, the core decides once whether that frame commits. It commits if it is the first frame after a core reset, or if ``UPDATE`` is 1 and no earlier commit is still in progress. At that edge a committing frame loads the input copy and a held copy of the pixel copy's values from the register file.
+3. The decision travels with the frame. Before output line 0 of the frame starts, ``line_control`` waits until no pixel of the previous frame is left in the pipeline. A committing frame then loads the pixel copy from the held copy. If it committed because ``UPDATE`` was 1, the core then clears ``UPDATE``.
 
-Both copies therefore change for the same frame, and the old frame's last pixels are finished with the old gains. While ``UPDATE`` is 1 the register file refuses writes to the committed set (``interface.rst`` gives the responses), so the values loaded at step 3 are those that were present at step 2. The first frame after a core reset loads both copies from the register file whatever the value of ``UPDATE``, so a reset of the core domain alone keeps the programmed settings in force. Between that frame's ``in_sof`` and its output line 0 the register file is not frozen unless ``UPDATE`` is set, so software should change the configuration only through ``UPDATE``.
+Both copies therefore change for the same frame and take the values present at its ``in_sof``, and the old frame's last pixels are finished with the old gains. Writes and a register reset after that edge reach only a later commit. The first frame after a core reset commits whatever the value of ``UPDATE``, so a reset of the core domain alone keeps the programmed settings in force. No earlier frame is left in the pipeline then, so that frame loads its pixel copy in the cycle after its ``in_sof``. While ``UPDATE`` is 1 the register file refuses writes to the committed set (``interface.rst`` gives the responses). A register reset clears ``UPDATE``, and the core then never clears it for the frame that committed on the old set. An ``UPDATE`` set again after such a reset commits at the first ``in_sof`` after that frame's pixel load.
 
 ``CTRL.ENABLE`` acts at frame starts. While it is 0 and no frame is being received, ``in_ready`` is low. A frame that has started, including one that an early ``in_sof`` starts while ``ENABLE`` is 0, is always received and produced to the end.
 
@@ -317,7 +317,7 @@ Each reset acts on its own domain only. The reset port drives the port handshake
    * - first transfer accepted
      - ``t1 + 4``
 
-A reset of one cycle (``t0 = t1``) is enough. While the core domain is in reset, the pipeline, the line store control, the input stage, the output buffer, the status bits and the frame counter are cleared, and the register file keeps its contents. After it, the core waits for the next ``in_sof``, which commits as described above. While the register domain is in reset, the register file returns to its reset values and any transfer in progress is dropped without a response. A write that completes at ``t0`` or ``t0 + 1`` gets no response but may take effect, so a ``STATUS`` clear among them may act. The core finishes its frames with the copies it holds, and does not start a new one while ``ENABLE`` is 0.
+A reset of one cycle (``t0 = t1``) is enough. While the core domain is in reset, the pipeline, the line store control, the input stage, the output buffer, the status bits and the frame counter are cleared, the input copy returns to the reset values of ``WIDTH`` and ``HEIGHT``, and the register file keeps its contents. After it, the core waits for the next ``in_sof``, which commits as described above. While the register domain is in reset, the register file returns to its reset values and any transfer in progress is dropped without a response. A write that completes at ``t0`` or ``t0 + 1`` gets no response but may take effect, so a ``STATUS`` clear among them may act. The core finishes its frames with the copies it holds, and does not start a new one while ``ENABLE`` is 0.
 
 Modes
 ~~~~~

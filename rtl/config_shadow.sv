@@ -1,6 +1,9 @@
 // Configuration copies and status
 
-module config_shadow (
+module config_shadow #(
+    parameter logic [10:0] WIDTH_RESET = 11'd1936,
+    parameter logic [11:0] HEIGHT_RESET = 12'd2160
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
@@ -43,23 +46,30 @@ module config_shadow (
     assign enable = register_enable;
 
     // Commit decision
+    // Only an UPDATE commit waits in the queue for its pixel load, and none starts while an earlier
+    // commit or acknowledge is queued, so at most one held set is pending.
     logic       first_frame;
+    logic       first_load;
     logic [1:0] queue_count;
     logic [1:0] queue_commit;
     logic [1:0] queue_acknowledge;
-    logic       commit_waiting;
+    logic       commit_pending;
     logic       commit;
     logic       update_commit;
 
-    assign commit_waiting = |queue_acknowledge;
-    assign update_commit = register_update && !commit_waiting && !update_ack;
+    assign commit_pending = |queue_commit || |queue_acknowledge;
+    assign update_commit = register_update && !commit_pending && !update_ack;
     assign commit = first_frame || update_commit;
 
     always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             first_frame <= 1'b1;
-        else if (frame_start)
-            first_frame <= 1'b0;
+            first_load <= 1'b0;
+        end else begin
+            if (frame_start)
+                first_frame <= 1'b0;
+            first_load <= frame_start && first_frame;
+        end
     end
 
     // Carry each decision to the frame's pixel load
@@ -67,7 +77,7 @@ module config_shadow (
     logic pop_acknowledge;
 
     assign pop_commit = output_frame_start && queue_commit[0];
-    assign pop_acknowledge = output_frame_start && queue_acknowledge[0];
+    assign pop_acknowledge = output_frame_start && queue_acknowledge[0] && register_update;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -92,17 +102,23 @@ module config_shadow (
             end
 
             // Push behind the entries that stay.
-            // A forced frame acknowledges only if UPDATE was already set at its start, so that a
-            // set arriving later still commits at a following frame.
+            // The first frame after a core reset loads its pixel copy at once, since no earlier frame
+            // is left to finish. It acknowledges only if UPDATE was already set at its start, so that
+            // a set arriving later still commits at a following frame.
             if (frame_start) begin
                 if (queue_count == 2'd0 || (queue_count == 2'd1 && output_frame_start)) begin
-                    queue_commit[0] <= commit;
+                    queue_commit[0] <= update_commit && !first_frame;
                     queue_acknowledge[0] <= commit && register_update;
                 end else begin
-                    queue_commit[1] <= commit;
+                    queue_commit[1] <= update_commit && !first_frame;
                     queue_acknowledge[1] <= commit && register_update;
                 end
             end
+
+            // Drop the acknowledges of an UPDATE that a register reset has cleared, so that they
+            // never clear a later set
+            if (!register_update)
+                queue_acknowledge <= 2'b00;
         end
     end
 
@@ -115,19 +131,32 @@ module config_shadow (
             update_ack <= 1'b0;
     end
 
-    // Input copy
+    // Input copy and held set
+    // Both take the committed values at the frame's start, because the register file may change or
+    // be reset before the frame's pixel load. The geometry resets so that the input stage's first
+    // framing flags after a reset come from a legal frame size.
     logic input_clock;
 
     clock_gate u_clock_gate_input (
         .clk         (clk),
-        .enable      (frame_start && commit),
+        .enable      (!rst_n || (frame_start && commit)),
         .test_enable (scan_en),
         .gated_clk   (input_clock)
     );
 
     always_ff @(posedge input_clock) begin
-        input_width <= register_width;
-        input_height <= register_height;
+        input_width <= rst_n ? register_width : WIDTH_RESET;
+        input_height <= rst_n ? register_height : HEIGHT_RESET;
+    end
+
+    logic [71:0]  held_coef;
+    logic [255:0] held_gain;
+    logic         held_detail_off;
+
+    always_ff @(posedge input_clock) begin
+        held_coef <= register_coef;
+        held_gain <= register_gain;
+        held_detail_off <= register_detail_off;
     end
 
     // Pixel copy
@@ -135,17 +164,17 @@ module config_shadow (
 
     clock_gate u_clock_gate_pixel (
         .clk         (clk),
-        .enable      (pop_commit),
+        .enable      (pop_commit || first_load),
         .test_enable (scan_en),
         .gated_clk   (pixel_clock)
     );
 
     always_ff @(posedge pixel_clock) begin
-        pixel_width <= register_width;
-        pixel_height <= register_height;
-        pixel_coef <= register_coef;
-        pixel_gain <= register_gain;
-        pixel_detail_off <= register_detail_off;
+        pixel_width <= input_width;
+        pixel_height <= input_height;
+        pixel_coef <= held_coef;
+        pixel_gain <= held_gain;
+        pixel_detail_off <= held_detail_off;
     end
 
     // Sticky error bits
