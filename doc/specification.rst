@@ -242,7 +242,7 @@ A new set of values is committed with ``CTRL.UPDATE``:
 
 Both copies therefore change for the same frame and take the values present at its ``in_sof``, and the old frame's last pixels are finished with the old gains. Writes and a register reset after that edge reach only a later commit. The first frame after a core reset commits whatever the value of ``UPDATE``, so a reset of the core domain alone keeps the programmed settings in force. No earlier frame is left in the pipeline then, so that frame loads its pixel copy in the cycle after its ``in_sof``. While ``UPDATE`` is 1 the register file refuses writes to the committed set (``interface.rst`` gives the responses). A register reset clears ``UPDATE``, and the core then never clears it for the frame that committed on the old set. An ``UPDATE`` set again after such a reset commits at the first ``in_sof`` after that frame's pixel load.
 
-``CTRL.ENABLE`` acts at frame starts. While it is 0 and no frame is being received, ``in_ready`` is low. A frame that has started, including one that an early ``in_sof`` starts while ``ENABLE`` is 0, is always received and produced to the end.
+``CTRL.ENABLE`` acts at frame starts. While it is 0 and no frame is being received, ``in_ready`` is low. A frame is being received from its ``in_sof`` up to the ``in_eol`` of its last row (the one that ends the drop of a long last line included), so ``in_ready`` falls right after that pixel. A frame that has started, including one that an early ``in_sof`` starts while ``ENABLE`` is 0, is always received and produced to the end.
 
 Framing
 -------

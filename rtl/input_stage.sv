@@ -214,12 +214,47 @@ module input_stage (
         end
     end
 
-    // Close the port during a frame fill, while idle and disabled, and when the skid fills
+    // Track the frame at the port
+    // A frame is open at the port from its accepted in_sof to the in_eol of its last row, so that
+    // ENABLE closes the port right after a frame's last pixel, even before the framing has caught up.
+    logic        port_frame;
+    logic        port_frame_next;
+    logic [11:0] port_row;
+    logic [11:0] port_row_next;
+    logic        port_row_last;
+
+    always_comb begin
+        port_frame_next = port_frame;
+        port_row_next = port_row;
+        if (accept) begin
+            if (in_sof) begin
+                port_frame_next = 1'b1;
+                port_row_next = {11'd0, in_eol};
+            end else if (port_frame && in_eol) begin
+                port_frame_next = !port_row_last;
+                port_row_next = port_row + 12'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            port_frame <= 1'b0;
+            port_row <= 12'd0;
+            port_row_last <= 1'b0;
+        end else begin
+            port_frame <= port_frame_next;
+            port_row <= port_row_next;
+            port_row_last <= port_row_next == height - 12'd1;
+        end
+    end
+
+    // Close the port during a frame fill, while no frame is open and ENABLE is 0, and when the skid fills
     always_ff @(posedge clk) begin
         if (!port_rst_n)
             in_ready <= 1'b0;
         else
-            in_ready <= released && state_next != FILL_FRAME && (state_next != IDLE || enable) &&
+            in_ready <= released && state_next != FILL_FRAME && (port_frame_next || enable) &&
                         !(head_valid && !take && (skid_valid || accept));
     end
 
@@ -261,8 +296,8 @@ module input_stage (
     end
 
     // Compare one cycle ahead to keep the adders off the framing decision. The first flags of a
-    // frame still see the old input copy, which is harmless because a frame has at least 16 columns
-    // and 8 rows.
+    // frame still see the old input copy, which is harmless because the copy resets to a legal size
+    // and a frame has at least 16 columns and 8 rows.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             column_last <= 1'b0;
