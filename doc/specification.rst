@@ -188,7 +188,7 @@ Units
    * - ``axi_lite_regs``
      - AXI4-Lite slave and register file on ``reg_clk``
    * - ``config_shadow``
-     - core-domain input and pixel copies of the configuration, the commit of ``CTRL.UPDATE`` and the status bits
+     - core-domain copies of the configuration (input copy, held set and pixel copy), the commit of ``CTRL.UPDATE`` and the status bits
    * - ``reset_tree``
      - boundary register and pipelined reset tree of one clock domain
    * - ``clock_gate``
@@ -227,7 +227,7 @@ Line stores
 
 Each line store holds one source line of up to 162 words of 12 pixels (pixel ``12w + i`` in bits ``10i + 9`` to ``10i`` of word ``w``). Seven stores are read for the current output line and the eighth is filled by the input. When both output lines of source row ``y`` are done, the store that held the oldest row no longer needed is given to the input. The input can therefore run one source line ahead of the output within a frame. At the end of a frame the last output rows need only rows ``H - 4`` to ``H - 1``, so up to four rows of the next frame are accepted while the current frame is finished.
 
-Output row ``y`` starts when source row ``min(y + 3, H - 1)`` is complete. The line stores' chip enables are held low while ``scan_en`` is high.
+Output row ``y`` starts when source row ``min(y + 3, H - 1)`` is complete. With ``out_ready`` high, its first pixel is transferred at most 4r + 21 cycles after the last pixel of that row (37 at ``C`` = 5, 41 at ``C`` = 7). The line stores' chip enables are held low while ``scan_en`` is high.
 
 Configuration
 -------------
@@ -237,12 +237,12 @@ The register file lives in the ``reg_clk`` domain. The core works from two shado
 A new set of values is committed with ``CTRL.UPDATE``:
 
 1. Software writes the new values and then sets ``CTRL.UPDATE``.
-2. When the input stage takes in the next ``in_sof``, the core decides once whether that frame commits. It commits if it is the first frame after a core reset, or if ``UPDATE`` is 1 and no earlier commit is still in progress. A committing frame loads the input copy at that edge.
-3. The decision travels with the frame. Before output line 0 of the frame starts, ``line_control`` waits until no pixel of the previous frame is left in the pipeline. A committing frame then loads the pixel copy. If it committed because ``UPDATE`` was 1, the core then clears ``UPDATE``.
+2. When the input stage takes in the next ``in_sof``, the core decides once whether that frame commits. It commits if it is the first frame after a core reset, or if ``UPDATE`` is 1 and no earlier commit is still in progress. At that edge a committing frame loads the input copy and a held copy of the pixel copy's values from the register file.
+3. The decision travels with the frame. Before output line 0 of the frame starts, ``line_control`` waits until no pixel of the previous frame is left in the pipeline. A committing frame then loads the pixel copy from the held copy. If it committed because ``UPDATE`` was 1, the core then clears ``UPDATE``.
 
-Both copies therefore change for the same frame, and the old frame's last pixels are finished with the old gains. While ``UPDATE`` is 1 the register file refuses writes to the committed set (``interface.rst`` gives the responses), so the values loaded at step 3 are those that were present at step 2. The first frame after a core reset loads both copies from the register file whatever the value of ``UPDATE``, so a reset of the core domain alone keeps the programmed settings in force. Between that frame's ``in_sof`` and its output line 0 the register file is not frozen unless ``UPDATE`` is set, so software should change the configuration only through ``UPDATE``.
+Both copies therefore change for the same frame and take the values present at its ``in_sof``, and the old frame's last pixels are finished with the old gains. Writes and a register reset after that edge reach only a later commit. The first frame after a core reset commits whatever the value of ``UPDATE``, so a reset of the core domain alone keeps the programmed settings in force. No earlier frame is left in the pipeline then, so that frame loads its pixel copy in the cycle after its ``in_sof``. While ``UPDATE`` is 1 the register file refuses writes to the committed set (``interface.rst`` gives the responses). A register reset clears ``UPDATE``, and the core then never clears it for the frame that committed on the old set. An ``UPDATE`` set again after such a reset commits at the first ``in_sof`` after that frame's pixel load.
 
-``CTRL.ENABLE`` acts at frame starts. While it is 0 and no frame is being received, ``in_ready`` is low. A frame that has started is always received and produced to the end.
+``CTRL.ENABLE`` acts at frame starts. While it is 0 and no frame is being received, ``in_ready`` is low. A frame is being received from its ``in_sof`` up to the ``in_eol`` of its last row (the one that ends the drop of a long last line included), so ``in_ready`` falls right after that pixel. A frame that has started, including one that an early ``in_sof`` starts while ``ENABLE`` is 0, is always received and produced to the end.
 
 Framing
 -------
@@ -262,7 +262,7 @@ The input stage counts columns and rows against its input copy and forwards exac
      - ``FRAME_ERROR``
    * - Short line
      - ``in_eol`` on column ``c < W - 1``
-     - columns ``c + 1`` to ``W - 1`` are filled with 0
+     - columns ``c + 1`` to ``W - 1`` are filled with 0 (the port can take pixels meanwhile and holds them)
      - ``LINE_ERROR``
    * - Long line (or missing ``in_eol``)
      - no ``in_eol`` on column ``W - 1``
@@ -270,8 +270,8 @@ The input stage counts columns and rows against its input copy and forwards exac
      - ``LINE_ERROR``
    * - Early ``in_sof``
      - ``in_sof`` on any pixel other than the first of a frame
-     - the rest of the current frame is filled with 0 (``in_ready`` is low meanwhile), then the pixel starts a new frame
-     - ``FRAME_ERROR``
+     - the rest of the current frame is filled with 0 (the port takes at most one more pixel, which it holds, and ``in_ready`` is then low until the fill has ended), then the pixel starts a new frame
+     - ``FRAME_ERROR`` only (the cut line sets no ``LINE_ERROR``)
 
 While dropping the rest of a long line, a pixel with ``in_sof`` is treated as an early ``in_sof``. A fill runs at up to one pixel per cycle, as fast as the line stores accept it. Each event sets its bit once.
 
@@ -317,7 +317,7 @@ Each reset acts on its own domain only. The reset port drives the port handshake
    * - first transfer accepted
      - ``t1 + 4``
 
-A reset of one cycle (``t0 = t1``) is enough. While the core domain is in reset, the pipeline, the line store control, the input stage, the output buffer, the status bits and the frame counter are cleared, and the register file keeps its contents. After it, the core waits for the next ``in_sof``, which commits as described above. While the register domain is in reset, the register file returns to its reset values and any transfer in progress is dropped without a response. The core finishes its frames with the copies it holds, and does not start a new one while ``ENABLE`` is 0.
+A reset of one cycle (``t0 = t1``) is enough. While the core domain is in reset, the pipeline, the line store control, the input stage, the output buffer, the status bits and the frame counter are cleared, the input copy returns to the reset values of ``WIDTH`` and ``HEIGHT``, and the register file keeps its contents. After it, the core waits for the next ``in_sof``, which commits as described above. While the register domain is in reset, the register file returns to its reset values and any transfer in progress is dropped without a response. A write that completes at ``t0`` or ``t0 + 1`` gets no response but may take effect, so a ``STATUS`` clear among them may act. The core finishes its frames with the copies it holds, and does not start a new one while ``ENABLE`` is 0.
 
 Modes
 ~~~~~
@@ -418,7 +418,7 @@ The outline is sized from the synthesized standard-cell area at 53% utilization 
 
 The eight macros (16.72 x 84 um) form one row flush with the north and east core edges, in R0 and MY only because their pins and supply stripes are on M4. Numbered west to east, macro 0 is MY, so its pins face east, and the orientations alternate from there. Macros 1 and 2, 3 and 4, and 5 and 6 stand back to back, and macro 7 puts its pinless edge against the east edge. The four channels, between 0 and 1, 2 and 3, 4 and 5, and 6 and 7, are 7.02 um wide and each serves two pin edges. A 2 um halo surrounds each group. West of the row, a full-height strip holds the input stage, the register file under the AXI pins, and the configuration copies.
 
-The 14 x 14 um keep-out for the SoC's process and thermal monitor is centred one third of the way in from the west and south core edges, at (66.24, 51.12) um. It holds no cells and no M1 to M4 wires. It lies south of the back-to-back pair 1 and 2, 4.92 um from their halo and 2.94 um from the mouth of the channel between macros 0 and 1.
+The 14 x 14 um keep-out for the SoC's process and thermal monitor is centred one third of the way in from the west and south edges of the block's outline, at (65.52, 50.40) um, and spans (58.52, 43.40) to (72.52, 57.40) um. It holds no cells and no M1 to M4 wires. It lies south of the back-to-back pair 1 and 2, 5.64 um from their halo and 2.30 um from the mouth of the channel between macros 0 and 1, against the rule of at least 2 um from every halo and channel mouth.
 
 Pixel input pins are on the west edge, pixel output pins on the east edge, the AXI4-Lite, clock and reset pins on the north edge over the west strip, and the scan pins on the south edge. Signals use M1 to M7, and M8 and M9 carry only VDD and VSS.
 
@@ -532,18 +532,18 @@ The outline follows the rule of ``nordend_sr``, 53% utilization over the area le
    * - Die
      - 202.176 x 155.520 um = 31,442.4 um2, aspect 1.300 (2.16 um margin on each side)
    * - Keep-out clearance
-     - 2.78 um to the mouth of the channel between line stores 0 and 1, against the 2 um rule
+     - 3.50 um to the mouth of the channel between line stores 0 and 1, against the 2 um rule
 
 The core height is snapped up in steps of 2.16 um (eight rows), so every macro pin lands on an M4 track, and the width in steps of 0.432 um (eight sites). The floorplan sums the cell masters of the database, and the synthesis size report gives the same 7,561.3 um2 once the eight line stores' 11,007.5 um2 are taken off.
 
-The keep-out clearance is part of the derivation. The first synthesis of the derivative (7,261.1 um2, before the adders above) sized a core of 195.264 x 149.040 um. There the keep-out came 1.63 um from the mouth of the channel between line stores 0 and 1 with the macro row flush east, and ``flow/floorplan.py`` stopped with ``floorplan: ERROR monitor keep-out is within 2 um of a halo or channel mouth``, so that pass stood the row 1.08 um off the east core edge. The frozen RTL's synthesis sizes the next step of core height, where the flush row clears the mouth by 2.78 um. The macro row is therefore flush east, as in ``nordend_sr``.
+The keep-out clearance is part of the derivation, because ``flow/floorplan.py`` stops when the keep-out comes within 2 um of a halo or channel mouth. With this core and the macro row flush east, as in ``nordend_sr``, it clears the nearest mouth by 3.50 um.
 
 Floorplan
 ~~~~~~~~~
 
 The macro row has the orientations, groups and 7.02 um channels of ``nordend_sr`` and lies against the north core edge at y = 69.360 um. Line store 0 (MY) is placed at x = 38.176 um, the orientations alternate from there, and line store 7 (R0) is at x = 183.296 um, flush with the east core edge at 200.016 um. The west strip is 34.016 um wide, from the core edge at 2.16 um to the halo of line store 0 at 36.176 um.
 
-The monitor keep-out is centred one third of the way in from the west and south core edges, at (68.112, 52.560) um, and spans (61.112, 45.560) to (75.112, 59.560) um. It must keep at least 2 um from every halo and channel mouth.
+The monitor keep-out is centred one third of the way in from the west and south edges of the outline, at (67.392, 51.840) um, and spans (60.392, 44.840) to (74.392, 58.840) um. It must keep at least 2 um from every halo and channel mouth.
 
 .. list-table:: Keep-out clearances
    :header-rows: 1
@@ -551,11 +551,11 @@ The monitor keep-out is centred one third of the way in from the west and south 
    * - Nearest object
      - Clearance (um)
    * - Mouth of the channel between line stores 0 and 1
-     - 2.78
+     - 3.50
    * - Halo of line stores 1 and 2
-     - 7.80
+     - 8.52
    * - Halo of line store 0
-     - 8.87
+     - 9.21
 
 The pins are on the same edges, on the same layers and in the same order as for ``nordend_sr``, with 14 on the west edge and 14 on the east edge on M4, 116 on the north edge and 17 on the south edge on M5. Their positions follow the larger die.
 
