@@ -269,7 +269,6 @@ class Testbench:
         self.offset = 0
         self.partial = b""
         self.verdict = None
-        self.lines = 0
 
     def __call__(self):
         try:
@@ -294,7 +293,6 @@ class Testbench:
         if line.strip() in ("reset_xcheck_tb: PASS", "reset_xcheck_tb: FAIL"):
             self.verdict = line.split()[-1]
         elif line.startswith("reset_xcheck_tb:"):
-            self.lines += 1
             say(line[len("reset_xcheck_tb:"):].strip())
 
 
