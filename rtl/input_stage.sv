@@ -217,23 +217,21 @@ module input_stage (
     // Track the frame at the port
     // A frame is open at the port from its accepted in_sof to the in_eol of its last row, so that
     // ENABLE closes the port right after a frame's last pixel, even before the framing has caught up.
+    // The row compare reads registers only, which keeps it off the paths from the port inputs.
     logic        port_frame;
     logic        port_frame_next;
     logic [11:0] port_row;
-    logic [11:0] port_row_next;
     logic        port_row_last;
+
+    assign port_row_last = port_row == height - 12'd1;
 
     always_comb begin
         port_frame_next = port_frame;
-        port_row_next = port_row;
         if (accept) begin
-            if (in_sof) begin
+            if (in_sof)
                 port_frame_next = 1'b1;
-                port_row_next = {11'd0, in_eol};
-            end else if (port_frame && in_eol) begin
-                port_frame_next = !port_row_last;
-                port_row_next = port_row + 12'd1;
-            end
+            else if (port_frame && in_eol && port_row_last)
+                port_frame_next = 1'b0;
         end
     end
 
@@ -241,11 +239,12 @@ module input_stage (
         if (!rst_n) begin
             port_frame <= 1'b0;
             port_row <= 12'd0;
-            port_row_last <= 1'b0;
         end else begin
             port_frame <= port_frame_next;
-            port_row <= port_row_next;
-            port_row_last <= port_row_next == height - 12'd1;
+            if (accept && in_sof)
+                port_row <= {11'd0, in_eol};
+            else if (accept && port_frame && in_eol)
+                port_row <= port_row + 12'd1;
         end
     end
 
