@@ -429,6 +429,8 @@ The RTL is frozen at commit ``7a8f163``. Since commit ``0d0e33c`` the synthesis 
 
 Release 1.1 recovers area in synthesis alone, with the RTL unchanged. Its synthesis gives 38,854 standard cells of 6,032 um2, and the outline stays as frozen, because it is locked with the pin view that the SoC floorplan uses. The logic band south of the macros therefore starts at 53% x (6,032 + 590) / (6,771 + 590) = 47.7%, and the spare room is left to routing and to the buffers of timing and hold repair. The block's settings file ``flow/blocks/nordend_sr.mk`` fixes the core at 192.24 x 146.88 um (``CORE_SIZE``) and holds the sizing area of 6,771 um2 and the scan growth of 590 um2. ``flow/floorplan.py`` therefore only checks that the logic still fits that core at 53%, and the floorplan check scales its lower band limit with the synthesized area in the same way.
 
+Later RTL changes, each with its reason in its commit message, mend the commit of the configuration and the reset of the input copy (``3a78b49``) and ``ENABLE`` at a frame's end (``d0b4eaa``), and take that fix's row compare off the paths from the port inputs (``c1bf7ef``). Their synthesis gives 39,652 standard cells of 6,158 um2 with 8,432 flip-flops, so the logic band of the frozen outline starts at 48.6%.
+
 Power
 -----
 
@@ -508,7 +510,7 @@ At seven columns both sums are built by ``carry_save_sum``. It reduces its rows 
 Outline
 ~~~~~~~
 
-The outline follows the rule of ``nordend_sr``, 53% utilization over the area left by the macros, their halos and the monitor keep-out, applied to the derivative's own synthesis. The figures below are from the synthesis and floorplan of the frozen RTL (``make BLOCK=nordend_sr_c7 floorplan``).
+The outline follows the rule of ``nordend_sr``, 53% utilization over the area left by the macros, their halos and the monitor keep-out, applied to the derivative's own synthesis. The figures below are from the synthesis and floorplan of the current RTL (``make BLOCK=nordend_sr_c7 floorplan``). The outline was fixed at the RTL freeze, whose synthesis of 7,561.3 um2 sized the same core. The later fixes below added 115.6 um2, which the core's snapping absorbs.
 
 .. list-table:: Outline at seven candidate columns
    :header-rows: 1
@@ -516,11 +518,11 @@ The outline follows the rule of ``nordend_sr``, 53% utilization over the area le
    * - Quantity
      - Value
    * - Standard cells at synthesis
-     - 7,561.3 um2 (50,830 cells, 9,300 flip-flops)
+     - 7,676.9 um2 (51,875 cells, 9,643 flip-flops)
    * - Scan flip-flops in place of plain ones
-     - +678.0 um2
+     - +703.0 um2
    * - Logic area at 53%
-     - (7,561.3 + 678.0) / 0.53 = 15,545.7 um2
+     - (7,676.9 + 703.0) / 0.53 = 15,811.1 um2
    * - Macro row with halos
      - 163.84 x 86.00 um = 14,090.2 um2
    * - Channel area credited to logic
@@ -528,13 +530,13 @@ The outline follows the rule of ``nordend_sr``, 53% utilization over the area le
    * - Monitor keep-out
      - 14 x 14 um = 196 um2
    * - Core
-     - 15,545.7 + 14,090.2 + 196 - 571.8 = 29,260.2 um2, aspect 1.3, snapped to 197.856 x 151.200 um (29,915.8 um2)
+     - 15,811.1 + 14,090.2 + 196 - 571.8 = 29,525.6 um2, aspect 1.3, snapped to 197.856 x 151.200 um (29,915.8 um2)
    * - Die
      - 202.176 x 155.520 um = 31,442.4 um2, aspect 1.300 (2.16 um margin on each side)
    * - Keep-out clearance
      - 3.50 um to the mouth of the channel between line stores 0 and 1, against the 2 um rule
 
-The core height is snapped up in steps of 2.16 um (eight rows), so every macro pin lands on an M4 track, and the width in steps of 0.432 um (eight sites). The floorplan sums the cell masters of the database, and the synthesis size report gives the same 7,561.3 um2 once the eight line stores' 11,007.5 um2 are taken off.
+The core height is snapped up in steps of 2.16 um (eight rows), so every macro pin lands on an M4 track, and the width in steps of 0.432 um (eight sites). The floorplan sums the cell masters of the database, and the synthesis size report gives the same 7,676.9 um2 once the eight line stores' 11,007.5 um2 are taken off.
 
 The keep-out clearance is part of the derivation, because ``flow/floorplan.py`` stops when the keep-out comes within 2 um of a halo or channel mouth. With this core and the macro row flush east, as in ``nordend_sr``, it clears the nearest mouth by 3.50 um.
 
@@ -567,6 +569,8 @@ The static drop estimate at the floorplan (``flow/ir_estimate.tcl``) uses the bu
 RTL freeze
 ~~~~~~~~~~
 
-The derivative adds its top module and ``rtl/carry_save_sum.sv``, and the SAD unit, the match array and the upscaler choose their sums by ``CANDIDATE_COLUMNS``. Synthesis of ``nordend_sr`` from this tree gives the netlist of release 1.1 byte for byte.
+The derivative adds its top module and ``rtl/carry_save_sum.sv``, and the SAD unit, the match array and the upscaler choose their sums by ``CANDIDATE_COLUMNS``. At the freeze, synthesis of ``nordend_sr`` gave the netlist of release 1.1 byte for byte.
 
-The derivative's RTL is frozen at commit ``884a6b6``. Its full pass on that RTL (sign-off 9) ended in ``SIGNOFF PASS`` with every own check passed and called for no more RTL change. The outline to fix in the limits is a core of 197.856 x 151.200 um and a die of 202.176 x 155.520 um, which is 31,442.4 um2 at an aspect ratio of 1.300. ``flow/blocks/nordend_sr_c7.mk`` fixes that core (``CORE_SIZE``) with the macro row flush east and holds the sizing area of 7,561.3 um2 and the scan growth of 678 um2, so the floorplan check judges the outline against them. Any later RTL change needs a reason from a report, a review or a failing test, and that reason must be stated in its commit message.
+The derivative's RTL is frozen at commit ``884a6b6``. Its full pass on that RTL (sign-off 9) ended in ``SIGNOFF PASS`` with every own check passed and called for no more RTL change. The outline to fix in the limits is a core of 197.856 x 151.200 um and a die of 202.176 x 155.520 um, which is 31,442.4 um2 at an aspect ratio of 1.300. ``flow/blocks/nordend_sr_c7.mk`` fixes that core (``CORE_SIZE``) with the macro row flush east, and the locked limits hold the die area as a goal of 31,420 to 31,443 um2. Any later RTL change needs a reason from a report, a review or a failing test, and that reason must be stated in its commit message.
+
+Later changes, each with its reason in its commit message, mend the commit of the configuration and the reset of the input copy (``3a78b49``) and ``ENABLE`` at a frame's end (``d0b4eaa``), and take that fix's row compare off the paths from the port inputs (``c1bf7ef``). The settings file holds the sizing area of their synthesis, 7,676.9 um2 rounded up to 7,677 um2, and its scan growth of 703 um2, so the floorplan check judges the outline against the current RTL.
