@@ -1,4 +1,4 @@
-// Polyphase upscaler
+// Polyphase upscaler and carry-save sum
 
 module upscaler #(
     parameter int CANDIDATE_COLUMNS = 5
@@ -33,11 +33,6 @@ module upscaler #(
     endfunction
 
     localparam int LEVELS = levels_to_keep();
-
-    // Keep release 1.1's adders at five columns
-    // The released netlist is frozen. At other column counts the kept rows are summed by a carry-save tree and
-    // a prefix adder, which takes the ripple chain off the clamp path.
-    localparam bit PREFIX_SUM = CANDIDATE_COLUMNS != 5;
 
     // Keep the line parity for the row select
     logic odd_line;
@@ -118,8 +113,8 @@ module upscaler #(
                 partial[row] <= tree[LEVELS][row];
 
         // Sum the kept rows
-        // The label sorts after partial, so that synthesis keeps that name for the registers.
-        if (PREFIX_SUM) begin : sum_tree
+        // The named block sorts after partial, so that synthesis keeps that name for the registers.
+        if (1) begin : sum_tree
             logic [KEPT*WIDTH-1:0] rows;
 
             for (genvar row = 0; row < KEPT; row++) begin : g_row
@@ -133,12 +128,6 @@ module upscaler #(
                 .rows  (rows),
                 .total (total[unit])
             );
-        end else begin : g_total
-            always_comb begin
-                total[unit] = '0;
-                for (int row = 0; row < KEPT; row++)
-                    total[unit] = total[unit] + partial[row];
-            end
         end
     end
 
@@ -206,5 +195,99 @@ module upscaler #(
     // Issued pixel centre, edges 3 and 4
     always_ff @(posedge clk)
         upscaled <= column_stage[3] ? window[1][2] : window[1][1];
+
+endmodule
+
+module carry_save_sum #(
+    parameter int ROWS = 3,
+    parameter int WIDTH = 16
+) (
+    input  logic [ROWS*WIDTH-1:0] rows,
+    output logic [WIDTH-1:0]      total
+);
+
+    // Count rows per level
+    function automatic int rows_after(int levels);
+        int count = ROWS;
+        for (int level = 0; level < levels; level++)
+            count = count - count / 3;
+        return count;
+    endfunction
+
+    function automatic int levels_to_two();
+        int levels = 0;
+        while (rows_after(levels) > 2)
+            levels++;
+        return levels;
+    endfunction
+
+    localparam int LEVELS = levels_to_two();
+
+    logic [WIDTH-1:0] tree [LEVELS+1][ROWS];
+
+    for (genvar row = 0; row < ROWS; row++) begin : g_input
+        assign tree[0][row] = rows[WIDTH*row +: WIDTH];
+    end
+
+    // Reduce three rows to two per adder
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+        localparam int COUNT = rows_after(level);
+        localparam int GROUPS = COUNT / 3;
+
+        for (genvar group = 0; group < GROUPS; group++) begin : g_adder
+            logic [WIDTH-1:0] a;
+            logic [WIDTH-1:0] b;
+            logic [WIDTH-1:0] c;
+
+            assign a = tree[level][3*group];
+            assign b = tree[level][3*group+1];
+            assign c = tree[level][3*group+2];
+            assign tree[level+1][2*group] = a ^ b ^ c;
+            assign tree[level+1][2*group+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+
+        for (genvar row = 3*GROUPS; row < COUNT; row++) begin : g_pass
+            assign tree[level+1][row-GROUPS] = tree[level][row];
+        end
+    end
+
+    // Add the last two rows
+    logic [WIDTH-1:0] first;
+    logic [WIDTH-1:0] second;
+
+    if (rows_after(LEVELS) == 2) begin : g_two
+        assign first = tree[LEVELS][0];
+        assign second = tree[LEVELS][1];
+    end else begin : g_one
+        assign first = tree[LEVELS][0];
+        assign second = '0;
+    end
+
+    // Kogge-Stone carries
+    // Each level is kept apart, because the mapper otherwise turns the prefix tree back into a ripple chain to save
+    // area, and the chain then sets the clock.
+    localparam int STAGES = $clog2(WIDTH);
+
+    (* keep *) logic [WIDTH-1:0] carry_generate [STAGES+1];
+    (* keep *) logic [WIDTH-1:0] carry_propagate [STAGES+1];
+
+    assign carry_generate[0] = first & second;
+    assign carry_propagate[0] = first ^ second;
+
+    for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+        for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+            if (bit_index >= 2**stage) begin : g_merge
+                assign carry_generate[stage+1][bit_index] = carry_generate[stage][bit_index]
+                    | (carry_propagate[stage][bit_index] & carry_generate[stage][bit_index-2**stage]);
+                assign carry_propagate[stage+1][bit_index] = carry_propagate[stage][bit_index]
+                    & carry_propagate[stage][bit_index-2**stage];
+            end else begin : g_pass
+                assign carry_generate[stage+1][bit_index] = carry_generate[stage][bit_index];
+                assign carry_propagate[stage+1][bit_index] = carry_propagate[stage][bit_index];
+            end
+        end
+    end
+
+    assign total = carry_propagate[0] ^ {carry_generate[STAGES][WIDTH-2:0], 1'b0};
 
 endmodule
