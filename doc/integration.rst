@@ -10,32 +10,32 @@ Clocks
 
 The SoC must keep the skew between the two clock ports within 20 ps at every corner. The block's constraints add this figure to the uncertainty between the clocks (48 ps for setup, 28 ps for hold). A larger skew can break hold on the status paths from the core domain to the register domain.
 
-.. list-table:: Clock tree figures of the release 1.1 layout
+.. list-table:: Clock tree figures of the release 1.2 layout
    :header-rows: 1
 
    * - Figure
      - SS (ps)
      - FF (ps)
    * - ``core_clk`` to registers, mean
-     - 373.0
-     - 196.6
+     - 392.0
+     - 207.8
    * - ``core_clk`` to registers, least to greatest
-     - 334.4 to 408.1
-     - 175.8 to 217.5
+     - 352.0 to 470.3
+     - 187.6 to 243.2
    * - ``core_clk`` to the line store clock pins, mean
-     - 216.9
-     - 116.0
+     - 249.2
+     - 135.0
    * - ``reg_clk`` to registers, mean
-     - 510.3
-     - 260.0
+     - 540.4
+     - 275.3
    * - ``reg_clk`` offset, mean ``reg_clk`` less mean ``core_clk``
-     - 137.3
-     - 63.4
+     - 148.4
+     - 67.5
    * - line store lead, least of the eight macros
-     - 160.6
-     - 79.6
+     - 159.3
+     - 79.3
 
-The figures come from the final layout of release 1.1 (``runs/15_hold_recovery.rst``), timed by ``make clock-report`` in its closing run with its extracted parasitics and the function mode's constraints, and they change with every layout. The line store figures rest on the macros' typical-only view and are estimates. The ``reg_clk`` tree is built later than the ``core_clk`` tree on purpose, so that the configuration paths meet hold, and the line stores are clocked early so that their inputs meet the macros' hold requirement. The 20 ps limit on the skew between the two clock ports is the SoC's, and the block's constraints carry it as stated above.
+The figures come from the final layout of release 1.2 (sign-off 10, ``runs/18_commit_fixes.rst``), timed by ``make clock-report`` in its closing run with its extracted parasitics and the function mode's constraints, and they change with every layout. The line store figures rest on the macros' typical-only view and are estimates. The ``reg_clk`` tree is built later than the ``core_clk`` tree on purpose, so that the configuration paths meet hold, and the line stores are clocked early so that their inputs meet the macros' hold requirement. The 20 ps limit on the skew between the two clock ports is the SoC's, and the block's constraints carry it as stated above.
 
 Resets
 ------
@@ -172,6 +172,6 @@ Hand-off views
 
 The parasitics come from one extraction with the platform's ``rcx_patterns.rules``. ASAP7 has one set of extraction rules, not a minimum and a maximum, and sign-off extracts every corner with that set, so one SPEF serves SS, TT and FF.
 
-The abstract blocks every layer from M1 to M9 over the whole block, with the signal pins on M4 and M5 at the edges and the supply pins on the M9 straps. You must place the block with its origin on a multiple of 8.64 um of the top level's track grid, because the pins are reachable only when they sit on the top level's tracks.
+The abstract blocks every layer from M1 to M9 over the whole block, with the signal pins on M4 and M5 at the edges and the supply pins on the M9 straps. You must place the block with its origin on a multiple of 8.64 um of the top level's track grid, because the pins are reachable only when they sit on the top level's tracks. The abstract does not show the 14 x 14 um keep-out for the SoC's process and thermal monitor, which holds no cells and no M1 to M4 wires of the block. It is centred one third of the way in from the block's west and south edges, at (65.52, 50.40) um in ``nordend_sr`` and (67.392, 51.840) um in ``nordend_sr_c7`` from the block's origin.
 
 The timing models are written from the function mode only, one corner per session, and contain the block's own clock tree delay. They must be timed with propagated clocks, because with ideal clocks the clock-to-output arcs lose the tree delay (69.6 ps in place of 458 ps on ``out_data[0]`` at SS in a test on an earlier layout). The models leave out the SDC's 5% derates, the line stores' 10% derate and the clock uncertainty, so the top level must apply its own. The SDC files are written after the final layout is read, and each port budget in them names its reference register inside the block. They therefore serve flat timing with the netlist and SPEF, not timing with the models.

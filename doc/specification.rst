@@ -429,7 +429,7 @@ The RTL is frozen at commit ``7a8f163``. Since commit ``0d0e33c`` the synthesis 
 
 Release 1.1 recovers area in synthesis alone, with the RTL unchanged. Its synthesis gives 38,854 standard cells of 6,032 um2, and the outline stays as frozen, because it is locked with the pin view that the SoC floorplan uses. The logic band south of the macros therefore starts at 53% x (6,032 + 590) / (6,771 + 590) = 47.7%, and the spare room is left to routing and to the buffers of timing and hold repair. The block's settings file ``flow/blocks/nordend_sr.mk`` fixes the core at 192.24 x 146.88 um (``CORE_SIZE``) and holds the sizing area of 6,771 um2 and the scan growth of 590 um2. ``flow/floorplan.py`` therefore only checks that the logic still fits that core at 53%, and the floorplan check scales its lower band limit with the synthesized area in the same way.
 
-Later RTL changes, each with its reason in its commit message, mend the commit of the configuration and the reset of the input copy (``3a78b49``) and ``ENABLE`` at a frame's end (``d0b4eaa``), and take that fix's row compare off the paths from the port inputs (``c1bf7ef``). Their synthesis gives 39,652 standard cells of 6,158 um2 with 8,432 flip-flops, so the logic band of the frozen outline starts at 48.6%.
+Later RTL changes, each with its reason in its commit message, mend the commit of the configuration and the reset of the input copy (``3a78b49``) and ``ENABLE`` at a frame's end (``d0b4eaa``), and take that fix's row compare off the paths from the port inputs (``c1bf7ef``). A fourth builds the upscaler's row sums by ``carry_save_sum`` in this block too (``7f6bf3f``), because the ripple adder left the path from the upscaler into the first match array 35 ps short after the ECO stage. The synthesis of that RTL gives 41,187 standard cells of 6,290 um2 with 8,432 flip-flops, so the logic band of the frozen outline starts at 49.5%.
 
 Power
 -----
@@ -470,9 +470,9 @@ You build the derivative with ``make BLOCK=nordend_sr_c7``, which reads its sett
    * - Compare tree
      - 5 groups of 3, then every pair of group winners (10 comparators of 16 bits)
      - 7 groups of 3, then every pair of group winners (21 comparators of 16 bits)
-   * - SAD score and upscaler row sums
-     - as release 1.1 maps them
-     - carry-save trees with a Kogge-Stone adder (``rtl/carry_save_sum.sv``)
+   * - SAD score
+     - as release 1.1 maps it
+     - carry-save tree with a Kogge-Stone adder (``carry_save_sum`` in ``rtl/upscaler.sv``)
    * - Cycles per output line, 2 x (W + 2r) at W = 1,936
      - 3,888
      - 3,892
@@ -503,9 +503,9 @@ Adders
 
 Two sums set the derivative's clock after placement: the SAD score (nine magnitudes and nine carries, edge 5) and the upscaler's sum of its six kept carry-save rows into the clamp (edge 4). The mapper met the period in its own wireless delay model and then recovered area by turning both final adders into ripple chains. After placement they were 169 ps (upscaler window) and 155 ps (SAD score) short at SS before repair.
 
-At seven columns both sums are built by ``carry_save_sum``. It reduces its rows to two with 3:2 carry-save levels and adds them with a Kogge-Stone adder whose generate and propagate levels carry a keep attribute, so that the mapper maps each level as it stands. The SAD unit counts its nine carries apart and adds the count as a tenth row. Its score tree stays on ``MAJx2`` and ``XNOR2x2``, because ``FAx1`` left the score 80 ps short before repair even with the prefix adder. The worst path before repair is then 20 ps short, in the upscaler window, within the aim of 47 ps (5% of the period).
+The upscaler's row sums in both blocks, and the SAD score at seven columns, are built by ``carry_save_sum``. It reduces its rows to two with 3:2 carry-save levels and adds them with a Kogge-Stone adder whose generate and propagate levels carry a keep attribute, so that the mapper maps each level as it stands. The SAD unit counts its nine carries apart and adds the count as a tenth row. Its score tree stays on ``MAJx2`` and ``XNOR2x2``, because ``FAx1`` left the score 80 ps short before repair even with the prefix adder. The worst path before repair is then 20 ps short, in the upscaler window, within the aim of 47 ps (5% of the period).
 
-``nordend_sr`` keeps its own adders, since its netlist is released. The parameter ``CANDIDATE_COLUMNS`` selects the sums, and the labels of the new generate blocks sort after the registers they read, because synthesis names a register after the alphabetically first wire that it drives, and the RTL-to-netlist comparison pairs registers by name.
+At five columns the SAD units keep the adders of release 1.1. The parameter ``CANDIDATE_COLUMNS`` selects the SAD sum, and the labels of the generate blocks sort after the registers they read, because synthesis names a register after the alphabetically first wire that it drives, and the RTL-to-netlist comparison pairs registers by name.
 
 Outline
 ~~~~~~~
@@ -569,8 +569,8 @@ The static drop estimate at the floorplan (``flow/ir_estimate.tcl``) uses the bu
 RTL freeze
 ~~~~~~~~~~
 
-The derivative adds its top module and ``rtl/carry_save_sum.sv``, and the SAD unit, the match array and the upscaler choose their sums by ``CANDIDATE_COLUMNS``. At the freeze, synthesis of ``nordend_sr`` gave the netlist of release 1.1 byte for byte.
+At the freeze the derivative added its top module and ``carry_save_sum``, and the SAD unit, the match array and the upscaler chose their sums by ``CANDIDATE_COLUMNS``. At the freeze, synthesis of ``nordend_sr`` gave the netlist of release 1.1 byte for byte.
 
 The derivative's RTL is frozen at commit ``884a6b6``. Its full pass on that RTL (sign-off 9) ended in ``SIGNOFF PASS`` with every own check passed and called for no more RTL change. The outline to fix in the limits is a core of 197.856 x 151.200 um and a die of 202.176 x 155.520 um, which is 31,442.4 um2 at an aspect ratio of 1.300. ``flow/blocks/nordend_sr_c7.mk`` fixes that core (``CORE_SIZE``) with the macro row flush east, and the locked limits hold the die area as a goal of 31,420 to 31,443 um2. Any later RTL change needs a reason from a report, a review or a failing test, and that reason must be stated in its commit message.
 
-Later changes, each with its reason in its commit message, mend the commit of the configuration and the reset of the input copy (``3a78b49``) and ``ENABLE`` at a frame's end (``d0b4eaa``), and take that fix's row compare off the paths from the port inputs (``c1bf7ef``). The settings file holds the sizing area of their synthesis, 7,676.9 um2 rounded up to 7,677 um2, and its scan growth of 703 um2, so the floorplan check judges the outline against the current RTL.
+Later changes, each with its reason in its commit message, mend the commit of the configuration and the reset of the input copy (``3a78b49``) and ``ENABLE`` at a frame's end (``d0b4eaa``), and take that fix's row compare off the paths from the port inputs (``c1bf7ef``). The move of ``carry_save_sum`` into ``rtl/upscaler.sv`` (``7f6bf3f``) leaves the derivative's logic as it was. The settings file holds the sizing area of their synthesis, 7,676.9 um2 rounded up to 7,677 um2, and its scan growth of 703 um2, so the floorplan check judges the outline against the current RTL.

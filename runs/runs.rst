@@ -457,3 +457,69 @@ Each row is one run of the flow. Slack is at SS with 5% OCV and the 28 ps setup 
      - 8,790
      - 53,835 placed
      - ``17_c7_freeze.rst``
+   * - first build, ``nordend_sr``
+     - RTL ``d0b4eaa``
+     - final
+     - 0.00 (ECO extraction)
+     - 0
+     - 0.00 (ECO extraction)
+     - 
+     - 0
+     - 
+     - 51,252
+     - ``18_commit_fixes.rst``
+   * - first build, ``nordend_sr_c7``
+     - RTL ``d0b4eaa``
+     - ECO, crashed in its setup repair
+     - -12.75 (ECO extraction)
+     - -12.75
+     - 0.00 (ECO extraction)
+     - 
+     - 0
+     - 
+     - 
+     - ``18_commit_fixes.rst``
+   * - closing run of ``c105b48``, ``nordend_sr``
+     - RTL ``c1bf7ef``
+     - final, stopped before sign-off
+     - -35.32 (ECO extraction)
+     - -190.47
+     - 0.00 (ECO extraction)
+     - 
+     - 0
+     - 
+     - 51,093
+     - ``18_commit_fixes.rst``
+   * - closing run of ``c105b48``, ``nordend_sr_c7``
+     - RTL ``c1bf7ef``
+     - own checks passed, sign-off stopped
+     - 0.00 (ECO extraction)
+     - 0
+     - 0.00 (ECO extraction)
+     - 
+     - 0
+     - 
+     - 60,135
+     - ``18_commit_fixes.rst``
+   * - sign-off 10, ``nordend_sr``
+     - RTL and flow ``7f6bf3f``
+     - sign-off, ``SIGNOFF PASS``
+     - +10.5 (SS)
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 7,659
+     - 46,885 placed
+     - ``18_commit_fixes.rst``
+   * - sign-off 10, ``nordend_sr_c7``
+     - RTL and flow ``7f6bf3f``
+     - sign-off, ``SIGNOFF FAIL`` (hold, transition)
+     - +34.2 (SS)
+     - 0
+     - -0.8 (FF)
+     - 0
+     - 0
+     - 8,990
+     - 55,523 placed
+     - ``18_commit_fixes.rst``
