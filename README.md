@@ -66,7 +66,7 @@ The derivative at seven candidate columns (21 positions). Its RTL was frozen at 
 | 1.0 | `d2f8778` | `7a8f163` | `f2897e3` | `6ed3345` | sign-off 5 (`runs/12_closure.rst`), release run (`runs/13_release_1_0.rst`) |
 | 1.1, first layout | `94ffd69` | `7a8f163` | `9491cad` | `8f2d7a7` | sign-off 6 and its release run (`runs/14_area_recovery.rst`) |
 | 1.1 | `b50c00e` | `7a8f163` | `d3b2de9` | `926791b` | sign-off 7 and its release run (`runs/15_hold_recovery.rst`) |
-| 1.2 | the commit that records sign-off 10 | `7f6bf3f` | `7f6bf3f` | `c42de18` | sign-off 10 (`runs/18_commit_fixes.rst`) |
+| 1.2 | `b10e800` | `7f6bf3f` | `7f6bf3f` | `c42de18` | sign-off 10 (`runs/18_commit_fixes.rst`) |
 
 Release 1.1 keeps the RTL, the outline, the pins, the macros and the power grid of release 1.0. Synthesis flattens the design before mapping, builds the full adders outside the SAD units on `FAx1`, and gives each constant input its own tie cell, and the ECO stage can now repair setup. Its first layout (`94ffd69`) was signed off but missed the aim of no more hold buffers than release 1.0, with 1,683. Release 1.1 is the layout of `b50c00e`, whose tree stage regroups the scan chains along the clock tree, aims the `reg_clk` offset at 50 ps and repairs hold after the tree with a 5 ps margin; it has 947. Release 1.2 mends the configuration commit, the input copy reset and `ENABLE` at a frame's end in the RTL, centres the monitor keep-out on the outline's thirds, and builds the upscaler's row sums by the carry-save tree and prefix adder that the derivative uses. Each release commit holds the record that its closing run wrote. Releases 1.0 and 1.1 also had a release run that judged the closing run's layout again in the same clone, and release 1.2 has none.
 
