@@ -137,4 +137,5 @@ Every target but `make ci` and `make signoff` works on one block, which `BLOCK` 
 - Release 1.2 has 865 hold buffers in `nordend_sr`, against 947 in release 1.1, 1,234 in release 1.0 and 1,683 in the first layout of release 1.1. The hold report was not run on release 1.2. On release 1.1 the report (`flow/hold_report.tcl`, which `make hold-report` runs, on a copy of the final database) put 400 on register-to-register hops with no logic (44 of them reach a scan input), 91 on status paths from `core_clk` to `reg_clk` and 456 on skew within `core_clk`. It estimates that 156 exist only because of the `core_clk` register spread and that 532 would not be needed at FF in function mode as the clocks are; 360 of those sit behind line store outputs, and the report at every corner and mode (`runs/16_derivative_c7.rst`) finds 197 of those needed at SS only.
 - The reset X-state check's one failure on the fourth layout (status 1, no output) was not reproduced exactly. Three ways to it were found and fixed, overlapping starts on one work folder, a lost output reader and colliding stamp files (`runs/12_closure.rst`).
 - Mutant 22 survives sign-off's draw in the closing run, and mutant 23 survived an earlier draw. `make prove-mutants` proves that neither can change an output of its module, from one power-up state and with the line stores cut out, and it is not run in CI (`runs/04_mutants.rst`). Mutant 100 is argued, not proven.
+- The 3:2 level loop of `carry_save_sum` repeats the one of the upscaler's product tree, now in the same file (`rtl/upscaler.sv`). The product tree stays as written, because folding it into the module changes both netlists and needs a layout run of both blocks.
 - CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 838 s in a fresh clone of `a211dba` with an empty HOME, at the lowest priority beside an 8-thread layout build, 1,001 s (16.7 minutes) in a fresh clone of `139b829` with the machine otherwise idle, 816 s in a fresh clone of `5926792` with an empty HOME on an idle machine, 546 s in a fresh clone of `30bcde8` with an empty HOME, and 975 s in a fresh clone of `7f6bf3f` with an empty HOME at low priority beside the closing run, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
