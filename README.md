@@ -4,7 +4,7 @@ Nordend-SR is the example-based 2x luma super-resolution engine of an 8K TV pict
 
 ![Routed layout](doc/layout.png)
 
-**Status: release 1.2, `SIGNOFF PASS` on `nordend_sr` in its closing run (sign-off 10) from `make signoff` in a fresh clone with the locked limits beside it.** `nordend_sr_c7` passed every own check in the same run, and its sign-off ended in `SIGNOFF FAIL` on hold, short by 0.81 ps on one endpoint at FF, and on the transition limit, exceeded by 1.4 ps on two pins at SS, both listed in `signoff/pending`. Release 1.2 mends four defects that simulation at the ports found in both blocks: the configuration commit, the reset of the input copy, `ENABLE` at a frame's end and the position of the monitor keep-out (`runs/18_commit_fixes.rst`). Each RTL change (`3a78b49`, `d0b4eaa`, `c1bf7ef`, `7f6bf3f`) states its reason in its commit message, and `make bench-tests` runs the tests of the defects, which failed on the RTL before them. The outline, pins, macros and power grid are those of release 1.1, in the die of 196.56 x 151.20 um (29,720 um2, aspect 1.30) that the locked limits fix. Synthesis gives 41,179 cells. The full-size layout is routed, repaired by the ECO stage, filled and streamed to GDS, and the hand-off views are built from it. In a fresh clone of `7f6bf3f`, `make signoff SIGNOFF_ARGS=--record THREADS=8` built `nordend_sr` in 4,409 s, passed its 10 own checks and ended in `SIGNOFF PASS` with 30 checks passed in both modes at SS, TT and FF, the `lock` item with the locked size bar of 72,000 cells and the outline goal included. `nordend_sr_c7` built in 4,603 s in the same run.The open items below are weaknesses that no check fails on.
+**Status: release 1.2, `SIGNOFF PASS` on `nordend_sr` in its closing run (sign-off 10) from `make signoff` in a fresh clone with the locked limits beside it.** `nordend_sr_c7` passed every own check in the same run, and its sign-off ended in `SIGNOFF FAIL` on hold, short by 0.81 ps on one endpoint at FF, and on the transition limit, exceeded by 1.4 ps on two pins at SS, both listed in `signoff/pending`. Release 1.2 mends four defects that simulation at the ports found in both blocks: the configuration commit, the reset of the input copy, `ENABLE` at a frame's end and the position of the monitor keep-out (`runs/18_commit_fixes.rst`). Each RTL change (`3a78b49`, `d0b4eaa`, `c1bf7ef`, `7f6bf3f`) states its reason in its commit message, and `make bench-tests` runs the tests of the defects, which failed on the RTL before them. The outline, pins, macros and power grid are those of release 1.1, in the die of 196.56 x 151.20 um (29,720 um2, aspect 1.30) that the locked limits fix. Synthesis gives 41,179 cells. The full-size layout is routed, repaired by the ECO stage, filled and streamed to GDS, and the hand-off views are built from it. In a fresh clone of `7f6bf3f`, `make signoff SIGNOFF_ARGS=--record THREADS=8` built `nordend_sr` in 4,409 s, passed its 10 own checks and ended in `SIGNOFF PASS` with 30 checks passed in both modes at SS, TT and FF, the `lock` item with the locked size bar of 72,000 cells and the outline goal included. `nordend_sr_c7` built in 4,603 s in the same run. Apart from the two misses of `nordend_sr_c7`, the open items below are weaknesses that no check fails on.
 
 ## Targets and results
 
