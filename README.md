@@ -138,4 +138,4 @@ Every target but `make ci` and `make signoff` works on one block, which `BLOCK` 
 - The reset X-state check's one failure on the fourth layout (status 1, no output) was not reproduced exactly. Three ways to it were found and fixed, overlapping starts on one work folder, a lost output reader and colliding stamp files (`runs/12_closure.rst`).
 - Mutant 22 survives sign-off's draw in the closing run, and mutant 23 survived an earlier draw. `make prove-mutants` proves that neither can change an output of its module, from one power-up state and with the line stores cut out, and it is not run in CI (`runs/04_mutants.rst`). Mutant 100 is argued, not proven.
 - The 3:2 level loop of `carry_save_sum` repeats the one of the upscaler's product tree, now in the same file (`rtl/upscaler.sv`). The product tree stays as written, because folding it into the module changes both netlists and needs a layout run of both blocks.
-- CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 838 s in a fresh clone of `a211dba` with an empty HOME, at the lowest priority beside an 8-thread layout build, 1,001 s (16.7 minutes) in a fresh clone of `139b829` with the machine otherwise idle, 816 s in a fresh clone of `5926792` with an empty HOME on an idle machine, 546 s in a fresh clone of `30bcde8` with an empty HOME, and 975 s in a fresh clone of `7f6bf3f` with an empty HOME at low priority beside the closing run, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
+- CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 838 s in a fresh clone of `a211dba` with an empty HOME, at the lowest priority beside an 8-thread layout build, 1,001 s (16.7 minutes) in a fresh clone of `139b829` with the machine otherwise idle, 816 s in a fresh clone of `5926792` with an empty HOME on an idle machine, 546 s in a fresh clone of `30bcde8` with an empty HOME, 975 s in a fresh clone of `7f6bf3f` with an empty HOME at low priority beside the closing run, and 726 s in a fresh clone of `b28515e` with an empty HOME on an idle machine, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
