@@ -11,6 +11,13 @@ CTS_BRANCH_SLEW ?=
 ECO_HOLD_MARGIN ?= 10
 # The setup margin covers the same change for the paths that the ECO repairs at SS
 ECO_SETUP_MARGIN ?= 5
+# After its last route the ECO mends, in up to ECO_MEND_ROUNDS rounds on the extracted wires, every hold endpoint
+# under ECO_MEND_HOLD ps of slack that has ECO_MEND_SETUP ps of setup slack for one more buffer, and every pin over
+# ECO_MEND_SLEW ps of transition at SS (the limit is 320 ps), see flow/eco.tcl
+ECO_MEND_ROUNDS ?= 3
+ECO_MEND_HOLD ?= 1.5
+ECO_MEND_SETUP ?= 40
+ECO_MEND_SLEW ?= 316
 
 CELL_REPORT = $(PYTHON) flow/cells.py report --view $(VIEW)
 
@@ -49,9 +56,11 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sum
 
 # Timing ECO on the routed database
 eco: $(BUILD)/5_3_eco.odb
-$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb flow/eco.tcl $(SDC_FUNC) $(VIEW)/manifest.sha256,$(THREADS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN)))
+$(eval $(call stamp,eco,$(BUILD)/5_2_route.odb flow/eco.tcl $(SDC_FUNC) $(VIEW)/manifest.sha256,$(THREADS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_MEND_ROUNDS) $(ECO_MEND_HOLD) $(ECO_MEND_SETUP) $(ECO_MEND_SLEW)))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sum
-	$(RUN) INPUT_DB=$(BUILD)/5_2_route.odb OUTPUT_DB=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD_RUN) flow/eco.tcl 2>&1 \
+	$(RUN) INPUT_DB=$(BUILD)/5_2_route.odb OUTPUT_DB=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_MEND_ROUNDS=$(ECO_MEND_ROUNDS) ECO_MEND_HOLD=$(ECO_MEND_HOLD) ECO_MEND_SETUP=$(ECO_MEND_SETUP) ECO_MEND_SLEW=$(ECO_MEND_SLEW) \
+	  $(OPENROAD_RUN) flow/eco.tcl 2>&1 \
 	  | tee $(LOGS)/5_3_eco.log | { grep -E "^eco:|^(wns|tns)|RSZ-0032|ERROR|kB peak" || true; }
 	$(CELL_REPORT) $@ --stage eco --out $(BUILD)/reports/5_3_cells.md | grep -E "^cells: (PASS|FAIL)"
 

@@ -41,8 +41,9 @@ read_sdc $::env($sdc_variable)
 
 # Find the hold buffers
 # Match the last name only, so that a buffer under an instance prefix (u_sr/holdN in nordend_sr_c7) counts too.
+# The ECO's mending rounds name theirs hold_mend_<round>_<number>, to which insert_buffer appends a number.
 proc is_hold_buffer {name} {
-  return [regexp {(^|/)hold[0-9]+$} $name]
+  return [regexp {(^|/)hold([0-9]+|_mend_[0-9_]+)$} $name]
 }
 set found 0
 set buffers {}
