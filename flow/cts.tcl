@@ -411,9 +411,13 @@ if {$step eq "tree"} {
   [$branch_root findITerm A] connect $feed_net
 
   # Choose the tap on the core_clk tree
-  # The lead moves with the tap's own arrival, so one trial on the earliest tap predicts the rest. The latest tap
-  # that keeps 65 ps at FF is kept, which covers the macros' 50 ps hold without costing setup on their inputs.
+  # The lead moves with the tap's own arrival, so one trial on the earliest tap predicts the rest. The final layout
+  # must keep 65 ps at FF, which covers the macros' 50 ps hold. The placement parasitics here overstated the final
+  # lead by up to 19.2 ps (nordend_sr_c7 in sign-off 10: 75.2 ps here, 56.0 ps on the final layout), so the latest
+  # tap that gives 20 ps more than that here is kept. On that layout the macro inputs had 193 ps of setup slack at
+  # SS, of which the earlier tap takes a part. Where no tap gives that much, the earliest tap is kept.
   set lead_target 65.0
+  set lead_aim [expr {$lead_target + 20.0}]
   set taps {}
   foreach inst [$block getInsts] {
     if {![string match *core_clk [$inst getName]] || [[$inst getMaster] getName] ni $tree_buffers} {
@@ -437,7 +441,7 @@ if {$step eq "tree"} {
   set index 0
   for {set candidate 1} {$candidate < [llength $taps]} {incr candidate} {
     set shift [expr {[lindex $taps $candidate 0] - [lindex $first 0]}]
-    if {$first_lead - $shift >= $lead_target + 3.0} {
+    if {$first_lead - $shift >= $lead_aim + 3.0} {
       set index $candidate
     }
   }
@@ -445,7 +449,7 @@ if {$step eq "tree"} {
   if {$index > 0} {
     set lead_ff [try_tap $feed $block $line_stores [lindex $taps $index]]
   }
-  while {$lead_ff < $lead_target && $index > 0} {
+  while {$lead_ff < $lead_aim && $index > 0} {
     incr index -1
     set lead_ff [try_tap $feed $block $line_stores [lindex $taps $index]]
   }
