@@ -45,7 +45,11 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
   [$tech findLayer $layer] setResistance $ohms
 }
 
-# Extract the routed wires and read them at both corners
+# Extract the routed wires, read them at both corners and read the constraints again
+# The port budgets count from the register whose clock arrival is the mean at each corner, and that register is
+# chosen when the constraints are read. Read at the start of the session, before any parasitics, it timed a port
+# hold path of nordend_sr_c7 at +6.9 ps at FF where the final wires gave -4.0 ps (sign-off 11).
+# extract_parasitics drops the wire patches of the detailed route, so the database is written before it.
 proc extract {name} {
   set spef $::env(BUILD)/eco_$name.spef
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -53,6 +57,7 @@ proc extract {name} {
   read_spef -corner ss $spef
   read_spef -corner ff $spef
   file delete $spef
+  read_sdc $::env(SDC_FUNC)
 }
 
 proc report_eco {name} {
@@ -321,8 +326,13 @@ set changed_again [repair_and_legalize -setup -setup_margin $setup_margin -repai
 incr changed_again [repair_and_legalize -hold -hold_margin 2 -setup_margin 0]
 global_route -end_incremental
 route_in_detail
+write_db $::env(OUTPUT_DB)
 
 # Mend what the last route left, on its extracted wires, and route the changed nets again
+# The database is written after each detailed route and before the extraction that follows it, which drops the
+# route's wire patches: written after it, the layout of sign-off 11 lost them and missed the M2 minimum area
+# about 15,400 times. A detailed route after an extraction patches the wires again, as the one after the
+# second repair round did in sign-off 10.
 set mended 0
 for {set round 1} {$round <= $::env(ECO_MEND_ROUNDS)} {incr round} {
   extract mend_$round
@@ -332,8 +342,8 @@ for {set round 1} {$round <= $::env(ECO_MEND_ROUNDS)} {incr round} {
   }
   incr mended $edits
   route_in_detail
+  write_db $::env(OUTPUT_DB)
 }
-write_db $::env(OUTPUT_DB)
 
 # Extract again and report
 extract repaired
