@@ -523,3 +523,58 @@ Each row is one run of the flow. Slack is at SS with 5% OCV and the 28 ps setup 
      - 8,990
      - 55,523 placed
      - ``18_commit_fixes.rst``
+   * - ECO rebuild, ``nordend_sr_c7``
+     - flow ``a38c347`` on the routed database of sign-off 10
+     - ECO with mending rounds
+     - 
+     - 
+     - +2.0 (SS), +4.8 (FF), ECO extraction
+     - 
+     - 
+     - 
+     - 
+     - ``19_mend_rounds.rst``
+   * - sign-off 11, first build, ``nordend_sr``
+     - RTL ``7f6bf3f``, flow ``dd8cf27``
+     - sign-off, ``SIGNOFF FAIL`` (routing, DRC, LVS: wire patches lost)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``19_mend_rounds.rst``
+   * - sign-off 11, first build, ``nordend_sr_c7``
+     - RTL ``7f6bf3f``, flow ``dd8cf27``
+     - sign-off, ``SIGNOFF FAIL`` (routing, DRC, LVS; hold -4.5 ps at FF on a port path)
+     - 
+     - 
+     - -4.5 (FF)
+     - 
+     - 
+     - 
+     - 
+     - ``19_mend_rounds.rst``
+   * - sign-off 11, ``nordend_sr``
+     - RTL ``7f6bf3f``, flow ``da4c302``
+     - sign-off, ``SIGNOFF PASS``
+     - +10.1 (SS)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 7,746
+     - 48,025 placed
+     - ``19_mend_rounds.rst``
+   * - sign-off 11, ``nordend_sr_c7``
+     - RTL ``7f6bf3f``, flow ``da4c302``
+     - sign-off, ``SIGNOFF PASS``
+     - +30.2 (SS)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 8,915
+     - 54,582 placed
+     - ``19_mend_rounds.rst``
