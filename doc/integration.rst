@@ -10,32 +10,32 @@ Clocks
 
 The SoC must keep the skew between the two clock ports within 20 ps at every corner. The block's constraints add this figure to the uncertainty between the clocks (48 ps for setup, 28 ps for hold). A larger skew can break hold on the status paths from the core domain to the register domain.
 
-.. list-table:: Clock tree figures of the release 1.2 layout
+.. list-table:: Clock tree figures of the release 1.3 layout
    :header-rows: 1
 
    * - Figure
      - SS (ps)
      - FF (ps)
    * - ``core_clk`` to registers, mean
-     - 392.0
-     - 207.8
+     - 367.4
+     - 194.0
    * - ``core_clk`` to registers, least to greatest
-     - 352.0 to 470.3
-     - 187.6 to 243.2
+     - 336.2 to 434.7
+     - 175.6 to 218.2
    * - ``core_clk`` to the line store clock pins, mean
-     - 249.2
-     - 135.0
+     - 213.6
+     - 111.6
    * - ``reg_clk`` to registers, mean
-     - 540.4
-     - 275.3
+     - 509.4
+     - 259.7
    * - ``reg_clk`` offset, mean ``reg_clk`` less mean ``core_clk``
-     - 148.4
-     - 67.5
+     - 141.9
+     - 65.7
    * - line store lead, least of the eight macros
-     - 159.3
+     - 160.9
      - 79.3
 
-The figures come from the final layout of release 1.2 (sign-off 10, ``runs/18_commit_fixes.rst``), timed by ``make clock-report`` in its closing run with its extracted parasitics and the function mode's constraints, and they change with every layout. The line store figures rest on the macros' typical-only view and are estimates. The ``reg_clk`` tree is built later than the ``core_clk`` tree on purpose, so that the configuration paths meet hold, and the line stores are clocked early so that their inputs meet the macros' hold requirement. The 20 ps limit on the skew between the two clock ports is the SoC's, and the block's constraints carry it as stated above.
+The figures come from the final layout of release 1.3 (sign-off 11, ``runs/19_mend_rounds.rst``), timed by ``make clock-report`` in its closing run with its extracted parasitics and the function mode's constraints, and they change with every layout. The line store figures rest on the macros' typical-only view and are estimates. The ``reg_clk`` tree is built later than the ``core_clk`` tree on purpose, so that the configuration paths meet hold, and the line stores are clocked early so that their inputs meet the macros' hold requirement. The 20 ps limit on the skew between the two clock ports is the SoC's, and the block's constraints carry it as stated above.
 
 Resets
 ------

@@ -379,7 +379,7 @@ Timing and cell list
 
 The block is one flat level, so its sign-off timing is already flat and no separate flat timing across a hierarchy is needed. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, each with 5% on-chip variation early and late on cells and nets, 28 ps setup and 8 ps hold uncertainty. The line store macros have only a typical view, so they carry a 10% derate and every figure on their paths is an estimate.
 
-The macros' clock pins are taken from an early tap of the ``core_clk`` tree, at least 65 ps ahead of the registers around them at FF (about 120 ps at SS). This covers the macros' 50 ps hold requirement on every input plus the hold uncertainty. The read path from a macro to its capture register has over 600 ps of slack, so the early tap costs nothing there.
+The macros' clock pins are taken from an early tap of the ``core_clk`` tree, at least 65 ps ahead of the registers around them at FF (about 120 ps at SS). This covers the macros' 50 ps hold requirement on every input plus the hold uncertainty. The tree stage judges the lead on placement parasitics, which can misjudge the final lead by about 20 ps, so it keeps the latest tap that gives 85 ps there, or the earliest buffer of the tree where none does. The read path from a macro to its capture register has over 600 ps of setup slack, but the early tap also brings the read data earlier against the capture registers, and the hold repair buffers those paths where the lead exceeds their hold margin.
 
 The cell list is generated at build time by ``flow/cells.py`` from the installed libraries, by removal only:
 
