@@ -154,6 +154,20 @@ The views of both blocks were committed (``4ab4688`` and ``9ffc348``) and pulled
 
 The hold buffers are counted by ``make clock-report`` on the final layout. The line store figures rest on the macros' typical view and are estimates. The ``rtl`` check left 226 of 26,635 compare points of ``nordend_sr`` (SAD ``score`` bits) and 1 of 30,262 of ``nordend_sr_c7`` (``pixel_width[0]``) to 20,000 random cycles.
 
+Hold buffers of ``nordend_sr``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-report THREADS=8`` ran on the final layout of the second build in the same clone, one corner and mode a session. Its estimate, by the class of each buffer's worst path at FF in ``func``::
+
+   hold: merge 1893 hold buffers in each of 6 runs
+   hold: none: 1066 (35 chain hop from a register, 743 chain hop from a line store, 280 skew from a register, 8 skew from an input port)
+   hold: SS func, TT func, FF func, SS shift, TT shift, FF shift: 397 (15 chain hop from a register, 90 reg_clk offset from a register, 86 skew from a register, 206 skew from an input port)
+   hold: SS func, SS shift: 282 (282 chain hop from a line store)
+   hold: FF func, FF shift: 80 (4 chain hop from a register, 76 skew from a register)
+   hold: TT func, FF func, TT shift, FF shift: 68 (1 chain hop from a register, 62 skew from a register, 5 skew from an input port)
+
+Of the 1,025 buffers behind line store outputs, 743 are needed at no corner or mode of the final layout and 282 at SS only. The tree stage put them in on its estimate of an 89.1 ps lead, where the final layout has 79.3 ps.
+
 What stays open
 ~~~~~~~~~~~~~~~
 

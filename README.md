@@ -128,7 +128,7 @@ Every target but `make ci` and `make signoff` works on one block, which `BLOCK` 
 ## Open items
 
 - The line store lead of `nordend_sr_c7` is 67.0 ps at FF on the final layout of sign-off 11, 2 ps above the 65 ps that the specification asks for. The tree stage aims at 85 ps on its placement estimate, and on that layout no buffer of the `core_clk` tree reached it, so the stage kept the earliest one (66.1 ps). The buffer that placement repair puts at the `core_clk` port lies about 20 ps earlier and is not among the tap candidates. No layout with it as a candidate was built (`runs/19_mend_rounds.rst`).
-- `nordend_sr` has 1,893 hold buffers in release 1.3, against 865 in release 1.2, 947 in release 1.1 and 1,234 in release 1.0. The earlier line store tap moves the macros' read data earlier against their `capture` registers: at the tree stage 711 of the 833 hold misses were on those registers. The tree stage's estimate of the lead differed from the final layout by -19.2 to +5.4 ps in sign-off 10 and 11, which is why the tap is aimed 20 ps above 65 ps; no aim that costs fewer read path buffers was tried.
+- `nordend_sr` has 1,893 hold buffers in release 1.3, against 865 in release 1.2, 947 in release 1.1 and 1,234 in release 1.0. The earlier line store tap moves the macros' read data earlier against their `capture` registers: at the tree stage 711 of the 833 hold misses were on those registers. The hold report on the final layout of sign-off 11 (`make hold-report`, at SS, TT and FF in both modes, estimates) puts 1,025 buffers behind line store outputs, of which 743 are needed at no corner or mode and 282 at SS only. Of all 1,893 it finds 1,066 needed nowhere, 397 in every run, 282 at SS only, 80 at FF only and 68 at TT and FF; 90 sit on the status paths from `core_clk` to `reg_clk`. The tree stage's estimate of the lead differed from the final layout by -19.2 to +5.4 ps in sign-off 10 and 11, which is why the tap is aimed 20 ps above 65 ps. No aim that costs fewer read path buffers, and no removal of the buffers that the report finds unneeded, was tried.
 - The ECO's mending rounds found nothing to mend in sign-off 11. Their edits ran only in a trial on the routed database of `nordend_sr_c7` from sign-off 10 (one buffer and one resized driver, after which the ECO's own extraction showed +2.00 ps of hold at SS, +4.76 ps at FF and no transition over the limit, `runs/19_mend_rounds.rst`), and only inside the ECO session: an incremental global route opened in a new session on a routed database routed every net again and broke connectivity in the detailed route.
 - The layout of `nordend_sr` does not repeat exactly from one rebuild to the next: sign-off 8 and 9 gave 948 and 951 hold buffers against release 1.1's 947, and timing models that differ in the last digits, from the same netlist and thread count. The first stage that differs was not traced. The two starts of sign-off 11, the first from `c78dcb6` on another machine of the same kind and stopped during its builds, put the line stores of `nordend_sr_c7` on different taps from the same netlist and tree stage (88.7 ps and 66.1 ps on the estimate at FF). The derivative's synthesis also differed between two runs of the same commit (`c105b48`, in a working folder and in the closing clone), in the order of the buffers on the kept nets of one SAD unit. The cause was not traced.
 - The ECO stage's setup repair crashed (signal 11) once, inside the incremental global route of its second round after five pin swaps, on a layout of `d0b4eaa` (`runs/18_commit_fixes.rst`). The crash was not traced, and no later layout had setup left for that repair.
@@ -137,8 +137,8 @@ Every target but `make ci` and `make signoff` works on one block, which `BLOCK` 
 - Sign-off's RTL-to-netlist check passes, but in sign-off 11 it left 226 of the 26,635 compare points of `nordend_sr` and 1 of the 30,262 of `nordend_sr_c7` to 20,000 random cycles rather than a proof, and it compares with `scan_en` low only; in scan mode, the scan shift simulation checks only that each chain shifts. The check's `points.txt` lists, for `nordend_sr`, 225 `score` bits of the `sad_unit`s and `pixel_width[0]`, and for `nordend_sr_c7` only `pixel_width[0]`. The check does not say why a point stays undecided, and the set moves with the netlist (273 registers in sign-off 10, 227 points in release 1.1).
 - The `reg_clk` tree lands 65.7 ps after the `core_clk` tree at FF on the extracted final layout of sign-off 11 (141.9 ps at SS), above the architecture's plan of about 40 ps. The tree stage aims at 50 ps with placement parasitics, which read the `core_clk` tree about 18 ps late at FF, so that repair before routing sees the configuration paths meet hold: at a 40 ps aim they took 469 hold buffers in the first release 1.1 layout, now none. The status paths the other way carry 90 in release 1.3, and the configuration paths kept 261.0 ps of setup slack at SS on the extracted final layout of release 1.1 (`runs/15_hold_recovery.rst`).
 - The ordinary `core_clk` registers arrive from 334.4 to 408.1 ps at SS and from 175.8 to 217.5 ps at FF on the final layout of release 1.1. A balancing pass at the end of the tree stage cut the spread there by 36% at SS and 56% at FF on the release 1.0 netlist, but added 194 hold buffers and cost setup, so it was not carried into the flow (`runs/12_closure.rst`, `runs/12_tree_balance.patch`).
-- Release 1.2 has 865 hold buffers in `nordend_sr`, against 947 in release 1.1, 1,234 in release 1.0 and 1,683 in the first layout of release 1.1. The hold report was not run on release 1.2. On release 1.1 the report (`flow/hold_report.tcl`, which `make hold-report` runs, on a copy of the final database) put 400 on register-to-register hops with no logic (44 of them reach a scan input), 91 on status paths from `core_clk` to `reg_clk` and 456 on skew within `core_clk`. It estimates that 156 exist only because of the `core_clk` register spread and that 532 would not be needed at FF in function mode as the clocks are; 360 of those sit behind line store outputs, and the report at every corner and mode (`runs/16_derivative_c7.rst`) finds 197 of those needed at SS only.
+- On release 1.1 the hold report put 400 buffers on register-to-register hops with no logic (44 of them reach a scan input), 91 on status paths from `core_clk` to `reg_clk` and 456 on skew within `core_clk`, and estimated that 156 existed only because of the `core_clk` register spread (`runs/15_hold_recovery.rst`). The hold report was not run on `nordend_sr_c7` in release 1.3.
 - The reset X-state check's one failure on the fourth layout (status 1, no output) was not reproduced exactly. Three ways to it were found and fixed, overlapping starts on one work folder, a lost output reader and colliding stamp files (`runs/12_closure.rst`).
 - Mutant 22 survives sign-off's draw in the closing run, and mutant 23 survived an earlier draw. `make prove-mutants` proves that neither can change an output of its module, from one power-up state and with the line stores cut out, and it is not run in CI (`runs/04_mutants.rst`). Mutant 100 is argued, not proven.
 - The 3:2 level loop of `carry_save_sum` repeats the one of the upscaler's product tree, now in the same file (`rtl/upscaler.sv`). The product tree stays as written, because folding it into the module changes both netlists and needs a layout run of both blocks.
-- CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 838 s in a fresh clone of `a211dba` with an empty HOME, at the lowest priority beside an 8-thread layout build, 1,001 s (16.7 minutes) in a fresh clone of `139b829` with the machine otherwise idle, 816 s in a fresh clone of `5926792` with an empty HOME on an idle machine, 546 s in a fresh clone of `30bcde8` with an empty HOME, 975 s in a fresh clone of `7f6bf3f` with an empty HOME at low priority beside the closing run, and 726 s in a fresh clone of `b28515e` with an empty HOME on an idle machine, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
+- CI stops after scan stitching, so timing repair, detailed placement and the keep-out cell rule are judged only by `make signoff`. `.ci/run` took 838 s in a fresh clone of `a211dba` with an empty HOME, at the lowest priority beside an 8-thread layout build, 1,001 s (16.7 minutes) in a fresh clone of `139b829` with the machine otherwise idle, 816 s in a fresh clone of `5926792` with an empty HOME on an idle machine, 546 s in a fresh clone of `30bcde8` with an empty HOME, 975 s in a fresh clone of `7f6bf3f` with an empty HOME at low priority beside the closing run, 726 s in a fresh clone of `b28515e` with an empty HOME on an idle machine, and 806 s in a fresh clone of `0db32a4` with an empty HOME at low priority beside an 8-thread hold report, within the 20-minute aim. When CI still ran repair and detailed placement, it took 1,253 s to 1,399 s.
