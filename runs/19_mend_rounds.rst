@@ -166,7 +166,7 @@ Hold buffers of ``nordend_sr``
    hold: FF func, FF shift: 80 (4 chain hop from a register, 76 skew from a register)
    hold: TT func, FF func, TT shift, FF shift: 68 (1 chain hop from a register, 62 skew from a register, 5 skew from an input port)
 
-Of the 1,025 buffers behind line store outputs, 743 are needed at no corner or mode of the final layout and 282 at SS only. The tree stage put them in on its estimate of an 89.1 ps lead, where the final layout has 79.3 ps.
+Of the 1,025 buffers behind line store outputs, 743 are needed at no corner or mode of the final layout and 282 at SS only. The tree stage's hold repair, on its estimate of an 89.1 ps lead where the final layout has 79.3 ps, had 711 of its 833 misses on these paths; which stage inserted each buffer was not traced.
 
 What stays open
 ~~~~~~~~~~~~~~~
