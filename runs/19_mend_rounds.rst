@@ -154,6 +154,11 @@ The views of both blocks were committed (``4ab4688`` and ``9ffc348``) and pulled
 
 The hold buffers are counted by ``make clock-report`` on the final layout. The line store figures rest on the macros' typical view and are estimates. The ``rtl`` check left 226 of 26,635 compare points of ``nordend_sr`` (SAD ``score`` bits) and 1 of 30,262 of ``nordend_sr_c7`` (``pixel_width[0]``) to 20,000 random cycles.
 
+Release run
+~~~~~~~~~~~
+
+The clone then pulled ``33cbff9``, whose commits after ``da4c302`` change only documents, the record and the pictures, and ran ``make signoff SIGNOFF_ARGS=--record THREADS=8`` again. The build step found every stage up to date (3 s), both blocks passed their 10 own checks, and sign-off ended in ``SIGNOFF PASS`` on both with 30 checks passed, writing the same ``runs/signoff.csv``.
+
 Hold buffers of ``nordend_sr``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

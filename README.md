@@ -67,9 +67,9 @@ The derivative at seven candidate columns (21 positions). Its RTL was frozen at 
 | 1.1, first layout | `94ffd69` | `7a8f163` | `9491cad` | `8f2d7a7` | sign-off 6 and its release run (`runs/14_area_recovery.rst`) |
 | 1.1 | `b50c00e` | `7a8f163` | `d3b2de9` | `926791b` | sign-off 7 and its release run (`runs/15_hold_recovery.rst`) |
 | 1.2 | `b10e800` | `7f6bf3f` | `7f6bf3f` | `c42de18` | sign-off 10 (`runs/18_commit_fixes.rst`) |
-| 1.3 | `638b04a` | `7f6bf3f` | `da4c302` | `4ab4688`, `9ffc348` | sign-off 11 (`runs/19_mend_rounds.rst`) |
+| 1.3 | `638b04a` | `7f6bf3f` | `da4c302` | `4ab4688`, `9ffc348` | sign-off 11 and its release run (`runs/19_mend_rounds.rst`) |
 
-Release 1.1 keeps the RTL, the outline, the pins, the macros and the power grid of release 1.0. Synthesis flattens the design before mapping, builds the full adders outside the SAD units on `FAx1`, and gives each constant input its own tie cell, and the ECO stage can now repair setup. Its first layout (`94ffd69`) was signed off but missed the aim of no more hold buffers than release 1.0, with 1,683. Release 1.1 is the layout of `b50c00e`, whose tree stage regroups the scan chains along the clock tree, aims the `reg_clk` offset at 50 ps and repairs hold after the tree with a 5 ps margin; it has 947. Release 1.2 mends the configuration commit, the input copy reset and `ENABLE` at a frame's end in the RTL, centres the monitor keep-out on the outline's thirds, and builds the upscaler's row sums by the carry-save tree and prefix adder that the derivative uses; `nordend_sr_c7` missed hold and transition by a few picoseconds in it. Release 1.3 keeps the RTL of release 1.2 and signs off both blocks: the ECO stage mends after its last route, reads the constraints again after each extraction and writes its database before extracting, and the tree stage takes the line stores' tap earlier. Each release commit holds the record that its closing run wrote. Releases 1.0 and 1.1 also had a release run that judged the closing run's layout again in the same clone, and releases 1.2 and 1.3 have none.
+Release 1.1 keeps the RTL, the outline, the pins, the macros and the power grid of release 1.0. Synthesis flattens the design before mapping, builds the full adders outside the SAD units on `FAx1`, and gives each constant input its own tie cell, and the ECO stage can now repair setup. Its first layout (`94ffd69`) was signed off but missed the aim of no more hold buffers than release 1.0, with 1,683. Release 1.1 is the layout of `b50c00e`, whose tree stage regroups the scan chains along the clock tree, aims the `reg_clk` offset at 50 ps and repairs hold after the tree with a 5 ps margin; it has 947. Release 1.2 mends the configuration commit, the input copy reset and `ENABLE` at a frame's end in the RTL, centres the monitor keep-out on the outline's thirds, and builds the upscaler's row sums by the carry-save tree and prefix adder that the derivative uses; `nordend_sr_c7` missed hold and transition by a few picoseconds in it. Release 1.3 keeps the RTL of release 1.2 and signs off both blocks: the ECO stage mends after its last route, reads the constraints again after each extraction and writes its database before extracting, and the tree stage takes the line stores' tap earlier. Each release commit holds the record that its closing run wrote. Releases 1.0, 1.1 and 1.3 also had a release run that judged the closing run's layout again in the same clone, and release 1.2 has none. The release run of 1.3 pulled `33cbff9`, whose later commits change only documents, into the clone: `make signoff SIGNOFF_ARGS=--record THREADS=8` found every stage up to date, passed the 10 own checks of both blocks, ended in `SIGNOFF PASS` on both and wrote the same record.
 
 To rebuild release 1.0, clone the repository, check out `d2f8778`, and run `make signoff THREADS=8` with the locked limits beside the checkout, where `signoff lock` looks for them. That commit's flow, limits and views rebuild and judge the 1.0 layout, and its `README.md` gives the figures to compare.
 
