@@ -233,7 +233,7 @@ Registers
 
 Bits not listed read 0 and ignore writes. ``COEFn`` reads back its nine bits in bits 8 to 0 without sign extension.
 
-``CTRL.ENABLE`` lets the core start new frames. ``CTRL.UPDATE`` commits the configuration at the next frame start. Software sets it by writing 1, a write of 0 leaves it unchanged, and the core clears it once the frame that committed on it has loaded its pixel copy, and no later than that frame's first output pixel. A set of ``UPDATE`` after the ``in_sof`` of the first frame after a core reset therefore stays and commits at the following frame. If ``UPDATE`` is already 1 at that ``in_sof``, that frame clears it. ``CTRL.DETAIL_OFF`` forces the gain to zero from the next committed frame. ``STATUS.BUSY`` is 1 while a frame is being received (up to the ``in_eol`` that ends a dropped long last line) or produced, or a pixel is in the output buffer. ``STATUS.FRAME_COUNT`` counts output frames whose last pixel has been taken, modulo 256. The status bits live in the core domain and are cleared by its reset only. A read sees an error bit, ``BUSY`` or ``FRAME_COUNT`` change when it samples at least 3 ``core_clk`` cycles after the transfer that causes it, counted from the next rise of ``in_ready`` if ``in_ready`` falls in between. A written ``ENABLE`` acts on ``in_ready`` from the next ``core_clk`` edge.
+``CTRL.ENABLE`` lets the core start new frames. ``CTRL.UPDATE`` commits the configuration at the next frame start. Software sets it by writing 1, a write of 0 leaves it unchanged, and the core clears it once the frame that committed on it has loaded its pixel copy, and no later than that frame's first output pixel. A set of ``UPDATE`` after the ``in_sof`` of the first frame after a core reset therefore stays and commits at the following frame. If ``UPDATE`` is already 1 at that ``in_sof``, that frame clears it. ``CTRL.DETAIL_OFF`` forces the gain to zero from the next committed frame. ``STATUS.BUSY`` is 1 while a frame is being received (up to the ``in_eol`` that ends a dropped long last line) or produced, or a pixel is in the output buffer. ``STATUS.FRAME_COUNT`` counts output frames whose last pixel has been taken, modulo 256. The status bits live in the core domain and are cleared by its reset only. A read sees an error bit, ``BUSY`` or ``FRAME_COUNT`` change when it samples at least 3 ``core_clk`` cycles after the transfer that causes it, counted from the next rise of ``in_ready`` if ``in_ready`` falls in between. A pixel that the port takes during a short line's fill, or while the input waits for a line store, is held, and its change is counted from the end of the last fill or wait that holds it. A fill ends when its last word is written to a line store. A written ``ENABLE`` acts on ``in_ready`` from the next ``core_clk`` edge.
 
 Write rules
 ~~~~~~~~~~~
